@@ -118,3 +118,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_burst_cycles"
 max = 4200
+
+# outline frozen at the first full pass: 2:1 core sized from 46% starting utilization
+# (core 3,400.32 x 1,700.00 um, die 3,420.56 x 1,721.76 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5880000
+max = 5890000
