@@ -331,6 +331,7 @@ module gateway_engine_tb;
     `include "check_cases.svh"
     `include "counter_cases.svh"
     `include "malformed_cases.svh"
+    `include "bypass_cases.svh"
   endfunction
 
   task automatic test_checks();
@@ -435,6 +436,8 @@ module gateway_engine_tb;
       end
     end
 
+    test_bypass_cases();
+
     for (int beats = 1; beats <= 4; beats += 3) begin
       int         lane = (beats == 1) ? 0 : 1;
       int         length = (beats == 1) ? 12 : 60;
@@ -512,6 +515,71 @@ module gateway_engine_tb;
       memory_expect(streamed, 1);
       note("a state write into a back-to-back stream of its handle gives exactly one SEQUENCE");
     end
+  endtask
+
+  // State bypass cases
+
+  string      bypass_cases[$];
+  logic [9:0] bypass_others[2][3];
+
+  function automatic void bypass_case(string pdus);
+    bypass_cases.push_back(pdus);
+  endfunction
+
+  // A row is timed by ingress alone and never by the lane's latency, so it stays valid when the lane's
+  // pipeline gains a stage
+  task automatic run_bypass_case(string row, int profile);
+    logic [9:0]  handle = fresh_handle();
+    int          lane = int'(^handle);
+    string       words[$];
+    string       verdicts = "";
+    pdu_item     pdus[$];
+    ingress_word first_word;
+    ingress_word last_word;
+    split_words(row, words);
+    configure_handle(handle, profile, 0, routing_value(8'(random.next()), 2, 0, 2, handle));
+    foreach (words[i]) begin
+      int other = -1;
+      case (words[i])
+        "X":     other = 0;
+        "Y":     other = 1;
+        "Z":     other = 2;
+        default: ;
+      endcase
+      if (other >= 0) begin
+        logic [9:0] spacer = bypass_others[lane][other];
+        pdus.push_back(model.make_pdu(spacer, 12, take_counter(spacer), random));
+        verdicts = {verdicts, "P"};
+      end else begin
+        pdus.push_back(model.make_pdu(handle, 12, words[i].substr(0, words[i].len() - 2).atoi(), random));
+        verdicts = {verdicts, words[i].substr(words[i].len() - 1, words[i].len() - 1)};
+      end
+    end
+
+    send(pdus);
+    first_word = stream.first_word;
+    last_word  = stream.last_word;
+    wait_quiet(4000, 8);
+    if (last_word.accept_edge - first_word.accept_edge != longint'(pdus.size() - 1))
+      fail($sformatf("bypass case \"%s\": %0d words taken over %0d cycles, not on consecutive cycles", row,
+                     pdus.size(), last_word.accept_edge - first_word.accept_edge + 1));
+    expect_verdicts(pdus, verdicts, $sformatf("bypass case \"%s\"", row));
+    memory_expect(handle, 1);
+  endtask
+
+  task automatic test_bypass_cases();
+    set_profile(2, profile_check_word(0, 0, 0, 1'b1, 1, 255), profile_data_word(12, 8'hB7));
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < 3; k++) begin
+        bypass_others[lane][k] = lane_handle(lane, 40 + k);
+        configure_handle(bypass_others[lane][k], 2, 0, routing_value(8'(random.next()), 0, 0, 1,
+                                                                     bypass_others[lane][k]));
+      end
+    end
+    foreach (bypass_cases[i]) run_bypass_case(bypass_cases[i], 2);
+    foreach (bypass_others[lane, k]) memory_expect(bypass_others[lane][k], 1);
+    note($sformatf("%0d bypass cases on consecutive cycles agree with the case table and the model",
+                   bypass_cases.size()));
   endtask
 
   // 5. Malformed containers and PDU alignment
