@@ -3,6 +3,7 @@
   "files": [
     "rtl/gateway_pkg.sv",
     "rtl/sram_512x32.sv",
+    "rtl/sram_512x32_single.sv",
     "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

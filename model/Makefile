@@ -18,13 +18,9 @@ $(BUILD):
 $(BUILD)/%.m: $(MODEL_DIR)/%.m | $(BUILD)
 	cp $< $@
 
-$(BUILD)/lane_pipeline_bypass1.m: $(MODEL_DIR)/lane_pipeline.m | $(BUILD)
-	sed 's/^  BYPASS_WRITES : 3;/  BYPASS_WRITES : 1;/' $< > $@
-	grep -q '^  BYPASS_WRITES : 1;' $@
-
-$(BUILD)/lane_pipeline_bypass2.m: $(MODEL_DIR)/lane_pipeline.m | $(BUILD)
-	sed 's/^  BYPASS_WRITES : 3;/  BYPASS_WRITES : 2;/' $< > $@
-	grep -q '^  BYPASS_WRITES : 2;' $@
+$(BUILD)/lane_pipeline_bypass%.m: $(MODEL_DIR)/lane_pipeline.m | $(BUILD)
+	sed 's/^  BYPASS_WRITES : 4;/  BYPASS_WRITES : $*;/' $< > $@
+	grep -q '^  BYPASS_WRITES : $*;' $@
 
 $(BUILD)/e2e_messages_overrange.m: $(MODEL_DIR)/e2e_messages.m | $(BUILD)
 	sed 's/^  OVERRANGE_SENDER : false;/  OVERRANGE_SENDER : true;/' $< > $@
@@ -53,11 +49,14 @@ model-e2e: $(BUILD)/e2e_messages.checker
 model-pipeline: $(BUILD)/lane_pipeline.checker
 	@$(call run_checker,$<,0,No error found)
 
-# A bypass that misses the older writes must be caught. The three-register version is
-# the only one that passes, so these two runs pass only when the checker reports the fault.
-model-broken: $(BUILD)/lane_pipeline_bypass1.checker $(BUILD)/lane_pipeline_bypass2.checker
+# A bypass that misses the older writes must be caught. The four-write version is the only
+# one that passes, so these runs pass only when the checker reports the fault. Three writes
+# is the bypass from before the far-side write stage, which misses the write on the read's edge.
+model-broken: $(BUILD)/lane_pipeline_bypass1.checker $(BUILD)/lane_pipeline_bypass2.checker \
+              $(BUILD)/lane_pipeline_bypass3.checker
 	@$(call run_checker,$(word 1,$^),1,K state differs from the ghost\|K used an undefined state read)
-	@$(call run_checker,$(word 2,$^),1,K used an undefined state read)
+	@$(call run_checker,$(word 2,$^),1,K state differs from the ghost\|K used an undefined state read)
+	@$(call run_checker,$(word 3,$^),1,K used an undefined state read)
 
 # A faulty sender that puts a counter above the maximum into a good PDU: the rule that such a
 # counter fails in every state must keep the stored counter within the maximum.

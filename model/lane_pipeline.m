@@ -1,7 +1,7 @@
--- Check lane pipeline cycle by cycle: late state read, write bypass and token order
+-- Check lane pipeline cycle by cycle: late state read, far-side state write, write bypass and token order
 
 const
-  BYPASS_WRITES : 3;
+  BYPASS_WRITES : 4;
   VERSIONS : 3;
 
   -- Read data of an address written on the same edge, which K must never use
@@ -13,7 +13,7 @@ type
   position_t : 1..5;
   beats_t : 1..2;
   kind_t : enum { PDU, SWEEP, APB_READ, APB_WRITE };
-  memory_t : enum { CONFIG, STATE, ROUTING };
+  memory_t : enum { CONFIG, STATE };
   cells_t : array[index_t] of word_t;
 
   token_t : record
@@ -35,25 +35,27 @@ type
   end;
 
 var
-  -- lane memories and their port 1 outputs
+  -- Lane memories and their read outputs. The routing memory is used exactly like the
+  -- configuration memory (port 0 alone, every access at A), so only the latter is kept.
   config : cells_t;
   state : cells_t;
-  routing : cells_t;
   config_out : word_t;
-  routing_out : word_t;
   state_out : word_t;
 
-  -- Tokens by age, admitted p cycles ago. R is at 1 and the CRC beats follow from 2,
-  -- so S is at beats, K at beats + 2 and W at beats + 3.
+  -- Tokens by age, admitted p cycles ago. R is at 1 and the CRC beats follow from 2, so S is
+  -- at beats, K at beats + 2 and W at beats + 3. The profile stage between R and the first beat
+  -- touches no memory and delays every token alike, so it is left out to keep the run short.
   pipe : array[position_t] of token_t;
 
-  -- state writes of the last two edges, newest first
-  history : array[1..2] of port_t;
+  -- W's write held one cycle in the far-side registers before it reaches port 0
+  far_write : port_t;
+
+  -- writes that left W in the last three cycles, newest first
+  history : array[1..3] of port_t;
 
   -- memories as an atomic array would hold them, updated in token order
   ghost_config : cells_t;
   ghost_state : cells_t;
-  ghost_routing : cells_t;
 
 -- Every state update makes a new version of the word, so a lost write shows as a wrong
 -- version. Only entry 0 carries versions. Entry 1 keeps word 0 and is there to exercise
@@ -66,11 +68,6 @@ end;
 function reads_config(var token : token_t) : boolean;
 begin
   return token.kind = PDU | token.kind = SWEEP | (token.kind = APB_READ & token.memory = CONFIG);
-end;
-
-function reads_routing(var token : token_t) : boolean;
-begin
-  return token.kind = PDU | (token.kind = APB_READ & token.memory = ROUTING);
 end;
 
 -- A new token may enter only if the CRC stage will be free when it reaches C0
@@ -127,6 +124,10 @@ var
   merged : word_t;
 begin
   merged := token.state_read;
+  if BYPASS_WRITES >= 4 & history[3].enable & history[3].index = token.index then
+    merged := history[3].data;
+    cover "bypass from the oldest register" true;
+  end;
   if BYPASS_WRITES >= 3 & history[2].enable & history[2].index = token.index then
     merged := history[2].data;
     cover "bypass from the older register" true;
@@ -156,16 +157,12 @@ procedure cycle(var arrival : token_t);
 var
   config_write : port_t;
   config_read : port_t;
-  routing_write : port_t;
-  routing_read : port_t;
   state_write : port_t;
   state_read : port_t;
   writer : 0..5;
 begin
   clear_port(config_write);
   clear_port(config_read);
-  clear_port(routing_write);
-  clear_port(routing_read);
   clear_port(state_write);
   clear_port(state_read);
   writer := 0;
@@ -175,27 +172,18 @@ begin
     if reads_config(pipe[1]) then
       assert config_out = ghost_config[pipe[1].index] "configuration differs from the ghost";
     end;
-    if reads_routing(pipe[1]) then
-      assert routing_out = ghost_routing[pipe[1].index] "routing differs from the ghost";
-    end;
   end;
 
-  -- A: lookup reads, APB configuration and routing writes
+  -- A: lookup reads and APB configuration writes, all on port 0
   if arrival.busy then
     if reads_config(arrival) then
       drive(config_read, arrival.index, 0);
-    end;
-    if reads_routing(arrival) then
-      drive(routing_read, arrival.index, 0);
     end;
     if arrival.kind = APB_WRITE & arrival.memory = CONFIG then
       drive(config_write, arrival.index, arrival.data);
       ghost_config[arrival.index] := arrival.data;
     end;
-    if arrival.kind = APB_WRITE & arrival.memory = ROUTING then
-      drive(routing_write, arrival.index, arrival.data);
-      ghost_routing[arrival.index] := arrival.data;
-    end;
+    assert !(config_read.enable & config_write.enable) "two configuration accesses in one cycle";
   end;
 
   -- S reads and W writes the state memory
@@ -217,7 +205,7 @@ begin
     end;
   end;
   cover "state read on the edge of a write to it"
-    state_read.enable & state_write.enable & state_read.index = state_write.index;
+    state_read.enable & far_write.enable & state_read.index = far_write.index;
 
   -- K: the ghost takes each token's update as it leaves K
   for p : position_t do
@@ -244,9 +232,10 @@ begin
 
   -- Clock edge
   sram_edge(config, config_out, config_write, config_read);
-  sram_edge(routing, routing_out, routing_write, routing_read);
-  sram_edge(state, state_out, state_write, state_read);
+  sram_edge(state, state_out, far_write, state_read);
 
+  far_write := state_write;
+  history[3] := history[2];
   history[2] := history[1];
   history[1] := state_write;
 
@@ -254,7 +243,7 @@ begin
     clear_slot(pipe[writer]);
   end;
 
-  -- Configuration and routing accesses have nothing to do past R, so they complete there.
+  -- Configuration accesses have nothing to do past R, so they complete there.
   -- Keeping them as bubbles down to W would multiply the states and check nothing more.
   if pipe[1].busy then
     undefine pipe[1].kind;
@@ -286,19 +275,18 @@ begin
   for index : index_t do
     config[index] := 0;
     state[index] := 0;
-    routing[index] := 0;
     ghost_config[index] := 0;
     ghost_state[index] := 0;
-    ghost_routing[index] := 0;
   end;
   config_out := UNDEF;
-  routing_out := UNDEF;
   state_out := UNDEF;
   for p : position_t do
     clear_slot(pipe[p]);
   end;
+  clear_port(far_write);
   clear_port(history[1]);
   clear_port(history[2]);
+  clear_port(history[3]);
 end;
 
 rule "idle cycle"

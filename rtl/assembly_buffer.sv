@@ -1,7 +1,8 @@
 // Assembly buffers: two 256-word SRAMs, filled in turn on the core clock and read on the half clock.
 // Ownership of each buffer is the difference of two toggle bits, one per domain. The core side
-// toggles closed_toggle when it closes a buffer, and the half side toggles released_toggle when
-// the last word of that frame has been read. Each side reads the other's bit only as a level.
+// toggles closed_toggle one cycle after it closes a buffer, once the last write has left the
+// far-side stage in the SRAM wrapper, and the half side toggles released_toggle when the last word
+// of that frame has been read. Each side reads the other's bit only as a level.
 module assembly_buffer
   import gateway_pkg::*;
 (
@@ -34,9 +35,11 @@ module assembly_buffer
 );
 
   logic       fill_select;
+  logic       handover;
   logic [1:0] closed_toggle;
   logic [1:0] released_toggle;
   logic [1:0] pending;
+  logic [1:0] claimed;
 
   assign pending = closed_toggle ^ released_toggle;
 
@@ -50,11 +53,20 @@ module assembly_buffer
     end
   end
 
+  // Hand-over
+  // The close and the buffer's last write reach this module in the same cycle, and the write takes
+  // one more cycle through the far-side stage. We hand the buffer over a cycle after the close, by
+  // which time fill_select already points at the other buffer.
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      handover      <= 1'b0;
       closed_toggle <= 2'b00;
-    end else if (close_request) begin
-      closed_toggle[fill_select] <= !closed_toggle[fill_select];
+    end else begin
+      handover <= close_request;
+
+      if (handover) begin
+        closed_toggle[!fill_select] <= !closed_toggle[!fill_select];
+      end
     end
   end
 
@@ -71,11 +83,15 @@ module assembly_buffer
 
   // drain_idle is registered to keep the half-domain busy flag out of the record handshake. It rises
   // near the end of the frame being sent, so the buffer that fills meanwhile closes in time to follow.
+  // A buffer in its hand-over cycle already counts as closed here.
+  assign claimed[0] = pending[0] || (handover && fill_select);
+  assign claimed[1] = pending[1] || (handover && !fill_select);
+
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       drain_idle <= 1'b0;
     end else begin
-      drain_idle <= !(&pending) && !drain_busy;
+      drain_idle <= !(&claimed) && !drain_busy;
     end
   end
 

@@ -1,8 +1,8 @@
 // The check lane looks up, checks and updates the entries of one lane for its PDUs, sweeps and APB
-// memory accesses. Every access is a token that wins the head arbiter and then passes A, R, one C
+// memory accesses. Every access is a token that wins the head arbiter and then passes A, R, P, one C
 // per beat, K and W in order, so each memory has one writer and each entry sees its tokens in order.
 // The lane stalls only at A, where event credits and record space are reserved. K holds the lane's
-// one timing loop, the state bypass over the three writes that the state read cannot have seen.
+// one timing loop, the state bypass over the four writes that the state read cannot have seen.
 module check_lane
   import gateway_pkg::*;
 #(
@@ -202,15 +202,15 @@ module check_lane
   end
 
   // ---------------------------------------------------------------------------------------------
-  // A, configuration and routing addresses and their writes on port 0
+  // A, configuration and routing accesses on port 0
 
   logic        a_valid;
   token_info_t a_token;
   logic        a_clock;
-  logic        config_read_select;
-  logic        routing_read_select;
-  logic        config_write_select;
-  logic        routing_write_select;
+  logic        config_select;
+  logic        routing_select;
+  logic        config_write;
+  logic        routing_write;
   logic [31:0] table_write_data;
   logic        table_write_clock;
 
@@ -235,19 +235,20 @@ module check_lane
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      config_read_select <= 1'b0;
-      routing_read_select <= 1'b0;
-      config_write_select <= 1'b0;
-      routing_write_select <= 1'b0;
+      config_select <= 1'b0;
+      routing_select <= 1'b0;
+      config_write <= 1'b0;
+      routing_write <= 1'b0;
     end else begin
-      config_read_select <= decide && (decision.kind == TOKEN_PDU || decision.kind == TOKEN_SWEEP
-                            || (decision.kind == TOKEN_MEMORY && !memory_write && memory_select == MEMORY_CONFIG));
-      routing_read_select <= decide && (decision.kind == TOKEN_PDU
-                             || (decision.kind == TOKEN_MEMORY && !memory_write && memory_select == MEMORY_ROUTING));
-      config_write_select <= decide && (decision.kind == TOKEN_CLEAR
-                             || (decision.kind == TOKEN_MEMORY && memory_write && memory_select == MEMORY_CONFIG));
-      routing_write_select <= decide && (decision.kind == TOKEN_CLEAR
-                              || (decision.kind == TOKEN_MEMORY && memory_write && memory_select == MEMORY_ROUTING));
+      config_select <= decide && (decision.kind == TOKEN_CLEAR || decision.kind == TOKEN_PDU
+                       || decision.kind == TOKEN_SWEEP
+                       || (decision.kind == TOKEN_MEMORY && memory_select == MEMORY_CONFIG));
+      routing_select <= decide && (decision.kind == TOKEN_CLEAR || decision.kind == TOKEN_PDU
+                        || (decision.kind == TOKEN_MEMORY && memory_select == MEMORY_ROUTING));
+      config_write <= decide && (decision.kind == TOKEN_CLEAR
+                      || (decision.kind == TOKEN_MEMORY && memory_write && memory_select == MEMORY_CONFIG));
+      routing_write <= decide && (decision.kind == TOKEN_CLEAR
+                       || (decision.kind == TOKEN_MEMORY && memory_write && memory_select == MEMORY_ROUTING));
     end
   end
 
@@ -265,28 +266,24 @@ module check_lane
   logic [31:0] config_read_data;
   logic [31:0] routing_read_data;
 
-  sram_512x32 u_config_memory (
-    .clock         (clock),
-    .write_select  (config_write_select),
-    .write_enable  (config_write_select),
-    .write_mask    (4'b1111),
-    .write_address (a_token.index),
-    .write_data    (table_write_data),
-    .read_select   (config_read_select),
-    .read_address  (a_token.index),
-    .read_data     (config_read_data)
+  sram_512x32_single u_config_memory (
+    .clock        (clock),
+    .select       (config_select),
+    .write_enable (config_write),
+    .write_mask   (4'b1111),
+    .address      (a_token.index),
+    .write_data   (table_write_data),
+    .read_data    (config_read_data)
   );
 
-  sram_512x32 u_routing_memory (
-    .clock         (clock),
-    .write_select  (routing_write_select),
-    .write_enable  (routing_write_select),
-    .write_mask    (4'b1111),
-    .write_address (a_token.index),
-    .write_data    (table_write_data),
-    .read_select   (routing_read_select),
-    .read_address  (a_token.index),
-    .read_data     (routing_read_data)
+  sram_512x32_single u_routing_memory (
+    .clock        (clock),
+    .select       (routing_select),
+    .write_enable (routing_write),
+    .write_mask   (4'b1111),
+    .address      (a_token.index),
+    .write_data   (table_write_data),
+    .read_data    (routing_read_data)
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -295,8 +292,8 @@ module check_lane
   logic            r_valid;
   token_info_t     r_token;
   logic            r_clock;
-  config_word_t    config_word;
-  routing_word_t   routing_word;
+  config_word_t    config_capture;
+  routing_word_t   routing_capture;
   logic [7:0][3:0] field_lanes;
   logic            config_clock;
 
@@ -327,13 +324,71 @@ module check_lane
   );
 
   // The CRC field's first lane, (crc_offset + shift) mod 16, is summed for every profile while the
-  // SRAM data are on their way, so that C0 only selects it
+  // SRAM data are on their way, so that P only selects it
   always_ff @(posedge config_clock) begin
-    config_word <= config_read_data;
-    routing_word <= routing_read_data;
+    config_capture <= config_read_data;
+    routing_capture <= routing_read_data;
     for (int index = 0; index < 8; index++) begin
       field_lanes[index] <= profile_table[index].crc_offset[3:0] + r_token.shift;
     end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // P, profile chosen and registered ahead of the first CRC beat
+
+  // Profile terms. The table is static, so they are formed for every profile off the timed paths.
+  typedef struct packed {
+    logic [15:0]       counter_lanes;
+    logic [8:0]        wrap_span;
+    logic signed [9:0] wrap_margin;
+  } profile_terms_t;
+
+  logic                 p_valid;
+  token_info_t          p_token;
+  logic                 c_clock;
+  profile_terms_t [7:0] table_terms;
+  profile_t             profile;
+  profile_terms_t       terms;
+  logic [3:0]           field_lane;
+  config_word_t         config_word;
+  routing_word_t        routing_word;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      table_terms[index].counter_lanes = 16'd1 << profile_table[index].counter_offset[3:0];
+      table_terms[index].wrap_span = {1'b0, profile_table[index].counter_max} + 9'd1;
+      table_terms[index].wrap_margin = $signed({1'b0, table_terms[index].wrap_span})
+                                       - $signed({6'd0, profile_table[index].max_step});
+    end
+  end
+
+  always_ff @(posedge config_clock) begin
+    p_token <= r_token;
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= r_valid;
+    end
+  end
+
+  clock_gate u_c_gate (
+    .clock       (clock),
+    .enable      (p_valid),
+    .test_enable (scan_en),
+    .gated_clock (c_clock)
+  );
+
+  // The words are copied for C, because the next token's R may overwrite the capture before this
+  // token's last beat
+  always_ff @(posedge c_clock) begin
+    profile <= profile_table[config_capture.profile];
+    terms <= table_terms[config_capture.profile];
+    field_lane <= field_lanes[config_capture.profile];
+    config_word <= config_capture;
+    routing_word <= routing_capture;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -342,26 +397,18 @@ module check_lane
   logic        c_valid;
   token_info_t c_token;
   logic [1:0]  c_beat;
-  logic        c_clock;
   logic        c_pdu;
   logic        c_last;
 
-  clock_gate u_c_gate (
-    .clock       (clock),
-    .enable      (r_valid),
-    .test_enable (scan_en),
-    .gated_clock (c_clock)
-  );
-
   always_ff @(posedge c_clock) begin
-    c_token <= r_token;
+    c_token <= p_token;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       c_valid <= 1'b0;
       c_beat <= '0;
-    end else if (r_valid) begin
+    end else if (p_valid) begin
       c_valid <= 1'b1;
       c_beat <= '0;
     end else begin
@@ -373,42 +420,19 @@ module check_lane
   assign c_pdu = c_valid && c_token.kind == TOKEN_PDU;
   assign c_last = c_valid && c_beat == c_token.beats;
 
-  // Beat k is read in the cycle before its C cycle, beat 0 in R
+  // Beat k is read in the cycle before its C cycle, beat 0 in P
   always_comb begin
     beat_request = 1'b0;
     beat_number = c_beat + 2'd1;
     beat_release = 1'b0;
-    if (r_valid && r_token.kind == TOKEN_PDU) begin
+    if (p_valid && p_token.kind == TOKEN_PDU) begin
       beat_request = 1'b1;
       beat_number = 2'd0;
-      beat_release = r_token.beats == 2'd0;
+      beat_release = p_token.beats == 2'd0;
     end else if (c_pdu && !c_last) begin
       beat_request = 1'b1;
       beat_release = c_beat + 2'd1 == c_token.beats;
     end
-  end
-
-  // Profile and the terms derived from it. The table is static, so the terms are formed for every
-  // profile off the timed paths, and C0 only selects them.
-  typedef struct packed {
-    logic [15:0]       counter_lanes;
-    logic [8:0]        wrap_span;
-    logic signed [9:0] wrap_margin;
-  } profile_terms_t;
-
-  profile_t             profile;
-  profile_terms_t [7:0] table_terms;
-  profile_terms_t       terms;
-
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      table_terms[index].counter_lanes = 16'd1 << profile_table[index].counter_offset[3:0];
-      table_terms[index].wrap_span = {1'b0, profile_table[index].counter_max} + 9'd1;
-      table_terms[index].wrap_margin = $signed({1'b0, table_terms[index].wrap_span})
-                                       - $signed({6'd0, profile_table[index].max_step});
-    end
-    profile = profile_table[config_word.profile];
-    terms = table_terms[config_word.profile];
   end
 
   // Profile checks, ahead of the state
@@ -449,7 +473,7 @@ module check_lane
     .beat_data   (beat_data),
     .crc_kind    (profile.crc_kind),
     .crc_offset  (profile.crc_offset),
-    .field_lane  (field_lanes[config_word.profile]),
+    .field_lane  (field_lane),
     .data_id     ({profile.data_id_high, routing_word.data_id_low}),
     .crc_match   (crc_match)
   );
@@ -561,7 +585,8 @@ module check_lane
   );
 
   // ---------------------------------------------------------------------------------------------
-  // S, state read address on port 1 two cycles before K whatever the length
+  // S, state read address on port 1 two cycles before K whatever the length, loaded in the cycle
+  // before S
 
   logic        state_read_select;
   logic [8:0]  state_read_index;
@@ -574,17 +599,17 @@ module check_lane
     if (!reset_n) begin
       state_read_select <= 1'b0;
     end else begin
-      state_read_select <= (a_valid && a_token.state_read && a_token.beats == 2'd0)
-                           || (r_valid && r_token.state_read && r_token.beats == 2'd1)
+      state_read_select <= (r_valid && r_token.state_read && r_token.beats == 2'd0)
+                           || (p_valid && p_token.state_read && p_token.beats == 2'd1)
                            || (c_valid && c_token.state_read && c_token.beats - c_beat == 2'd2);
     end
   end
 
   always_ff @(posedge clock) begin
-    if (a_valid && a_token.beats == 2'd0) begin
-      state_read_index <= a_token.index;
-    end else if (r_valid && r_token.beats == 2'd1) begin
+    if (r_valid && r_token.beats == 2'd0) begin
       state_read_index <= r_token.index;
+    end else if (p_valid && p_token.beats == 2'd1) begin
+      state_read_index <= p_token.index;
     end else begin
       state_read_index <= c_token.index;
     end
@@ -612,8 +637,10 @@ module check_lane
   // ---------------------------------------------------------------------------------------------
   // K
 
-  // Bypass of the state in W now and the two before it. The index compares are made a cycle early,
-  // against the stages that will hold those states, which keeps them out of the loop.
+  // Bypass of the state in W now and the three before it, since the far-side write registers of the
+  // state memory hold every write for one more cycle. The index compares are made a cycle early,
+  // against the stages that will hold those states, which keeps them out of the loop. The word in W
+  // enters the select last, so the loop itself passes one 2:1 mux.
   logic        write_valid;
   logic        state_write_select;
   logic [8:0]  state_write_index;
@@ -621,7 +648,11 @@ module check_lane
   logic        last_write_valid;
   logic [8:0]  last_write_index;
   state_word_t last_write_data;
+  logic        older_write_valid;
+  logic [8:0]  older_write_index;
   state_word_t older_write_data;
+  state_word_t oldest_write_data;
+  state_word_t earlier;
   state_word_t current;
 
   logic              k_clock;
@@ -642,6 +673,7 @@ module check_lane
   logic              k_hit_now;
   logic              k_hit_last;
   logic              k_hit_older;
+  logic              k_hit_oldest;
 
   clock_gate u_k_gate (
     .clock       (clock),
@@ -669,6 +701,7 @@ module check_lane
     k_hit_now <= k_valid && k_may_write && k_index == c_token.index;
     k_hit_last <= write_valid && state_write_index == c_token.index;
     k_hit_older <= last_write_valid && last_write_index == c_token.index;
+    k_hit_oldest <= older_write_valid && older_write_index == c_token.index;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -680,15 +713,16 @@ module check_lane
   end
 
   always_comb begin
-    if (k_hit_now) begin
-      current = state_write_data;
-    end else if (k_hit_last) begin
-      current = last_write_data;
+    if (k_hit_last) begin
+      earlier = last_write_data;
     end else if (k_hit_older) begin
-      current = older_write_data;
+      earlier = older_write_data;
+    end else if (k_hit_oldest) begin
+      earlier = oldest_write_data;
     end else begin
-      current = state_read_word;
+      earlier = state_read_word;
     end
+    current = k_hit_now ? state_write_data : earlier;
   end
 
   // Alive step. The limits come from C, so the bypassed counter meets only comparators.
@@ -833,6 +867,7 @@ module check_lane
 
   logic last_write_clock;
   logic older_write_clock;
+  logic oldest_write_clock;
 
   clock_gate u_last_write_gate (
     .clock       (clock),
@@ -853,22 +888,36 @@ module check_lane
     last_write_data <= state_write_data;
   end
 
+  clock_gate u_oldest_write_gate (
+    .clock       (clock),
+    .enable      (older_write_valid),
+    .test_enable (scan_en),
+    .gated_clock (oldest_write_clock)
+  );
+
   always_ff @(posedge older_write_clock) begin
+    older_write_index <= last_write_index;
     older_write_data <= last_write_data;
+  end
+
+  always_ff @(posedge oldest_write_clock) begin
+    oldest_write_data <= older_write_data;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       last_write_valid <= 1'b0;
+      older_write_valid <= 1'b0;
     end else begin
       last_write_valid <= write_valid;
+      older_write_valid <= last_write_valid;
     end
   end
 
   sram_512x32 u_state_memory (
     .clock         (clock),
+    .scan_en       (scan_en),
     .write_select  (state_write_select),
-    .write_enable  (state_write_select),
     .write_mask    (4'b1111),
     .write_address (state_write_index),
     .write_data    (state_write_data),

@@ -2,7 +2,9 @@
 // We right-align the message so that it ends on a block boundary, rotating each beat up by the number
 // of zero bytes in the last beat and holding the bytes that spill over in a carry register.
 // Zeros ahead of the message leave a cleared CRC register at zero, so the partial block comes first
-// and costs nothing, and the last beat never has to be cut short.
+// and costs nothing, and the last beat never has to be cut short. The CRC is linear, so each beat's
+// data term (the block through the matrices) is registered first and the running register folds it
+// in one cycle later. The last fold is compared with the received CRC in the cycle after the last beat.
 module lane_crc
   import gateway_pkg::*;
 (
@@ -221,9 +223,9 @@ module lane_crc
   end
 
   // CRC field bytes, taken as zero. Payload byte p sits in lane (p + shift) mod 16 of beat p / 16, so
-  // the field's lanes are the lane of its first byte (field_lane, summed at R) and the next three.
-  // Those that pass the end of the field's first beat are in the next beat. The beat number only
-  // picks one of the two lane sets at the end.
+  // the field's lanes are the lane of its first byte (field_lane, summed at R and chosen at P) and the
+  // next three. Those that pass the end of the field's first beat are in the next beat. Every input
+  // here is a register, and the beat number only picks one of the two lane sets at the end.
   logic [3:0][5:0] field_position;
   logic [15:0]     field_lanes;
 
@@ -285,13 +287,13 @@ module lane_crc
     end
   end
 
-  // Running register folded into the head of the block
+  // Data term of the beat, with the start value folded into the head of the first block
   logic [127:0] block8;
   logic [127:0] block16;
   logic [127:0] block32;
-  logic [7:0]   crc8_next;
-  logic [15:0]  crc16_next;
-  logic [31:0]  crc32_next;
+  logic [7:0]   term8_next;
+  logic [15:0]  term16_next;
+  logic [31:0]  term32_next;
 
   always_comb begin
     block8  = block;
@@ -301,23 +303,23 @@ module lane_crc
       block8[7:0]   = block[7:0] ^ start_crc8;
       block16[15:0] = block[15:0] ^ {start_crc16[7:0], start_crc16[15:8]};
       block32[31:0] = block[31:0] ^ start_crc32;
-    end else begin
-      block8[7:0]   = block[7:0] ^ crc8_state;
-      block16[15:0] = block[15:0] ^ {crc16_state[7:0], crc16_state[15:8]};
-      block32[31:0] = block[31:0] ^ crc32_state;
     end
     for (int i = 0; i < 8; i++) begin
-      crc8_next[i] = ^(block8 & CRC8_ROWS[i]);
+      term8_next[i] = ^(block8 & CRC8_ROWS[i]);
     end
     for (int i = 0; i < 16; i++) begin
-      crc16_next[i] = ^(block16 & CRC16_ROWS[i]);
+      term16_next[i] = ^(block16 & CRC16_ROWS[i]);
     end
     for (int i = 0; i < 32; i++) begin
-      crc32_next[i] = ^(block32 & CRC32_ROWS[i]);
+      term32_next[i] = ^(block32 & CRC32_ROWS[i]);
     end
   end
 
-  logic step_clock;
+  logic        step_clock;
+  logic [7:0]  term8;
+  logic [15:0] term16;
+  logic [31:0] term32;
+  logic        term_first;
 
   clock_gate u_step_gate (
     .clock       (clock),
@@ -327,10 +329,52 @@ module lane_crc
   );
 
   always_ff @(posedge step_clock) begin
+    term8      <= term8_next;
+    term16     <= term16_next;
+    term32     <= term32_next;
+    term_first <= first;
+    carry      <= processed[119:0];
+  end
+
+  // Fold, the running register through the head rows plus the data term
+  logic        fold;
+  logic        fold_clock;
+  logic [7:0]  crc8_next;
+  logic [15:0] crc16_next;
+  logic [31:0] crc32_next;
+
+  always_comb begin
+    crc8_next  = term8;
+    crc16_next = term16;
+    crc32_next = term32;
+    if (!term_first) begin
+      for (int i = 0; i < 8; i++) begin
+        crc8_next[i] = term8[i] ^ (^(crc8_state & CRC8_ROWS[i][7:0]));
+      end
+      for (int i = 0; i < 16; i++) begin
+        crc16_next[i] = term16[i] ^ (^({crc16_state[7:0], crc16_state[15:8]} & CRC16_ROWS[i][15:0]));
+      end
+      for (int i = 0; i < 32; i++) begin
+        crc32_next[i] = term32[i] ^ (^(crc32_state & CRC32_ROWS[i][31:0]));
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    fold <= step;
+  end
+
+  clock_gate u_fold_gate (
+    .clock       (clock),
+    .enable      (fold),
+    .test_enable (scan_en),
+    .gated_clock (fold_clock)
+  );
+
+  always_ff @(posedge fold_clock) begin
     crc8_state  <= crc8_next;
     crc16_state <= crc16_next;
     crc32_state <= crc32_next;
-    carry       <= processed[119:0];
   end
 
   // Received CRC, low byte first, picked up as its beats pass
@@ -347,9 +391,9 @@ module lane_crc
 
   always_comb begin
     case (kind)
-      CRC_8:   crc_match = (crc8_state ^ 8'hFF) == received[7:0];
-      CRC_16:  crc_match = crc16_state == received[15:0];
-      CRC_32:  crc_match = ~crc32_state == received;
+      CRC_8:   crc_match = (crc8_next ^ 8'hFF) == received[7:0];
+      CRC_16:  crc_match = crc16_next == received[15:0];
+      CRC_32:  crc_match = ~crc32_next == received;
       default: crc_match = 1'b1;
     endcase
   end
