@@ -294,7 +294,6 @@ module check_lane
   logic            r_clock;
   config_word_t    config_capture;
   routing_word_t   routing_capture;
-  logic [7:0][3:0] field_lanes;
   logic            config_clock;
 
   clock_gate u_r_gate (
@@ -323,20 +322,16 @@ module check_lane
     .gated_clock (config_clock)
   );
 
-  // The CRC field's first lane, (crc_offset + shift) mod 16, is summed for every profile while the
-  // SRAM data are on their way, so that P only selects it
   always_ff @(posedge config_clock) begin
     config_capture <= config_read_data;
     routing_capture <= routing_read_data;
-    for (int index = 0; index < 8; index++) begin
-      field_lanes[index] <= profile_table[index].crc_offset[3:0] + r_token.shift;
-    end
   end
 
   // ---------------------------------------------------------------------------------------------
   // P, profile chosen and registered ahead of the first CRC beat
 
-  // Profile terms. The table is static, so they are formed for every profile off the timed paths.
+  // Profile terms, formed for every profile from the table registers and selected in P with the
+  // profile itself
   typedef struct packed {
     logic [15:0]       counter_lanes;
     logic [8:0]        wrap_span;
@@ -386,7 +381,9 @@ module check_lane
   always_ff @(posedge c_clock) begin
     profile <= profile_table[config_capture.profile];
     terms <= table_terms[config_capture.profile];
-    field_lane <= field_lanes[config_capture.profile];
+    // The field's first lane comes from the same table read as the profile, so that a profile
+    // written during traffic applies whole or not at all
+    field_lane <= profile_table[config_capture.profile].crc_offset[3:0] + p_token.shift;
     config_word <= config_capture;
     routing_word <= routing_capture;
   end
