@@ -72,7 +72,8 @@ Data flow
        synchronizers
 
 Every macro and special cell sits behind a wrapper: ``sram_512x32``,
-``sram_256x32``, ``clock_gate`` (sky130_fd_sc_hd__sdlclkp), ``clock_mux``,
+``sram_512x32_single``, ``sram_256x32``, ``clock_gate``
+(sky130_fd_sc_hd__sdlclkp), ``clock_mux``,
 ``sync_cell`` and ``reset_sync``.
 
 Check lane
@@ -90,21 +91,27 @@ one order of changes.
    * - stage
      - work
    * - A
-     - arbitrate; read address of port 1 of the configuration and routing SRAMs;
-       APB writes to those two memories on port 0
+     - arbitrate; address, and for APB and clear tokens the write, on port 0
+       of the configuration and routing SRAMs
    * - R
      - configuration and routing words arrive late in the cycle and are
-       captured; the profile is then known
+       captured
+   * - P
+     - the profile's fields and the CRC field's first lane are chosen from the
+       table and registered; the first beat is read from the payload queue
    * - C0..Cn
-     - CRC over data ID and payload, one 128-bit beat per cycle, with the CRC
-       field taken as zero
+     - CRC data term over data ID and payload, one 128-bit beat per cycle, with
+       the CRC field taken as zero; the running CRC folds in the previous beat's
+       term
    * - S
      - two cycles before K, whatever the PDU's length: state read address on
        port 1 of the state SRAM
    * - K
-     - tag, length, CRC and alive-step checks, new state, verdict, state bypass
+     - last CRC fold and compare, tag, length and alive-step checks, new state,
+       verdict, state bypass
    * - W
-     - state write on port 0; event and record committed
+     - state write into the far-side registers of port 0, which write the SRAM
+       one cycle later; event and record committed
 
 The parser starts a PDU only once all its bytes have arrived and then sends its
 beats on consecutive cycles. The queue offers the PDU to the lane from the cycle
@@ -114,18 +121,43 @@ pipeline. The lane stalls
 only at A. Event-queue credits and the lane's own record space are reserved
 there for every token, so nothing stalls between S and W.
 
-The state word that K reads can lack three writes: the two that left W in the
-last two cycles (one of them on the same edge as the read, which returns an
-undefined word for that address) and the one in W now. The lane keeps the last
-two writes in registers and, in K, compares the token's index with all three.
-The newest match replaces the SRAM word before the alive-step subtract and
-compare. A handle can repeat back to back, so this loop (index compare, select,
-subtract, compare) is the lane's critical path and closes in one core cycle.
+The state memory is read on port 1, which faces the band, and written on port 0
+on the macro's far side through one register stage placed beside its pins
+(``far_*`` in ``u_state_memory``). Those registers drive the pins directly and
+have no reset. A write therefore reaches the SRAM one cycle after it leaves W,
+and the state word that K reads can lack four writes: the one in W now, the one
+in the far-side registers, and the two before it (one of them on the same edge
+as the read, which returns an undefined word for that address). The lane keeps
+copies of the last three writes in registers beside the pipeline and, in K,
+compares the token's index with all four. The newest match replaces the SRAM
+word before the alive-step subtract and compare. For example, with handles H, X,
+Y, Z, H on consecutive cycles in one lane, the second H takes the first H's new
+state from the oldest copy. The index compares are made a cycle ahead and
+registered, and the word in W enters the select last, so the loop from W back
+to W (select, subtract, compare, new state) closes in one core cycle. A handle
+can repeat back to back, so this is the lane's one single-cycle loop.
+
 Configuration and routing words change only through APB tokens written at A, so
 a later token's read at A already sees them and they need no bypass.
 
+We chose the far-side stage over a floorplan in which both edges of the state
+memories face logic. That floorplan would put two 683 x 417 um macros inside the
+band, while with the stage the SRAM rows stay walls and the cost is one more
+write in the bypass.
+
+The lane pipeline model (``make model``) follows the state memory cycle by
+cycle with the far-side stage. It passes with the four-write bypass and fails
+with three, two or one. It leaves out stage P, which touches no memory and
+delays every token alike, and the routing memory, which is used exactly like the
+configuration memory. Both were left out to keep the run within five minutes.
+
 The three CRCs are computed side by side and the profile selects one. The CRC
-field's place is known only from the profile, so CRC beats start after R.
+field's place is known only from the profile, so CRC beats start after P, and
+the field mask is formed from P's registers. Each beat's data term (the masked
+block through the CRC matrices) is registered in its C cycle, and the running
+CRC folds it in one cycle later. The CRC loop is then a 32-bit fold, and the
+profile mux, mask and 128-bit trees sit in stages of their own. The last fold is
+compared with the received CRC in K.
 
 Verdict latency
 ~~~~~~~~~~~~~~~
@@ -142,8 +174,8 @@ to a valid event at the event port. Counted in clk_core edges after that one:
      - 2
    * - lane_steer and arbitration (queue write and stage A)
      - 1
-   * - SRAM read (A) and capture (R)
-     - 2
+   * - SRAM read (A), capture (R) and profile (P)
+     - 3
    * - CRC, one per beat
      - 1 to 4
    * - K (event register loaded)
@@ -151,8 +183,8 @@ to a valid event at the event port. Counted in clk_core edges after that one:
    * - event queue (shown at once when empty) to the clk_qtr edge
      - 1 to 4
 
-That is 7 + beats + up to 4: 11 for a one-beat PDU with the worst clk_qtr phase
-and 14 for a four-beat one, which is what the bench's latency run measures. The
+That is 8 + beats + up to 4: 12 for a one-beat PDU with the worst clk_qtr phase
+and 15 for a four-beat one, which is what the bench's latency run measures. The
 parser sends a PDU's beats only once all its bytes are in, so the count starts
 from the PDU's last word whatever its length.
 
@@ -172,6 +204,18 @@ while it sends the current one.
 
 The payload queue frees an entry once its last beat is read, so a lane that gets
 every PDU (a run of one handle) still takes one PDU per cycle at a depth of 4.
+
+Forwarding
+----------
+
+Port 0 of each assembly buffer (the clk_core write port) faces away from the
+band, and its csb0, web0, wmask0, addr0 and din0 pins are driven by a register
+stage placed beside them (the ``far_`` registers), without reset because a reset
+must never move an SRAM input inside its setup window. A write therefore reaches
+the macro one cycle after the repacker issues it, and a closed buffer is handed
+to clk_half one cycle after the close, once its last write has left the stage.
+In that cycle the buffer already counts as closed for the drain's idle flag, and
+the bench's workload run still measures the burst at 4,176 cycles.
 
 Clocks
 ------
@@ -313,9 +357,13 @@ Memories
      - macro
      - port 0 (read/write)
      - port 1 (read)
-   * - lane configuration, state, routing (x2)
+   * - lane configuration, routing (x2)
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - APB and clear writes, state write-back, clk_core
+     - every access (lookup, APB, clear), clk_core
+     - unused: deselected, clock held low, address tied
+   * - lane state (x2)
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - state write-back through the far-side registers, clk_core
      - lookup, clk_core
    * - assembly A, B
      - sky130_sram_1kbyte_1rw1r_32x256_8
@@ -324,45 +372,88 @@ Memories
 
 The kit gives these macros a typical-corner Liberty view only, so every SRAM
 timing figure here is an estimate, and the sign-off derates the macros by 10%.
-The read data of port 1 arrives about 6.6 ns after the clock edge at the slow
-corner (estimated from the typical view), so the lane captures it at R with
-nothing but the capture flop behind it. The SRAMs keep their contents through a
-reset, so each lane clears them after rst_n (about 520 core cycles). Registers
-that drive SRAM pins have no asynchronous reset, so a reset never moves an SRAM
-input inside its setup window.
+The read data arrives about 6.6 ns after the clock edge at the slow corner on
+either port (estimated from the typical view), so the lane captures it at R with
+nothing but the capture flop behind it. Every access to the configuration and
+routing memories is one token at A, so they never need two ports in one cycle
+and use port 0 alone (``sram_512x32_single``). The SRAMs keep their contents
+through a reset, so each lane clears them after rst_n (about 520 core cycles).
+Registers that drive SRAM pins have no asynchronous reset, so a reset never
+moves an SRAM input inside its setup window.
 
 Floorplan
 ---------
 
-The core is a 2:1 rectangle sized for 46% utilization of standard cells and
-macros at the first synthesis. The macros take 6 x 683.10 x 416.54 um plus
-2 x 479.78 x 397.50 um, which is 2.09 mm2. With about 0.45 mm2 of cells (the
-plan's estimate, replaced by the first synthesis count in the run records) the
-core is (2.09 + 0.45) / 0.46 = 5.52 mm2, about 3,320 by 1,660 um.
+The outline was frozen at the first full pass and no longer follows the
+netlist: the core is 3,400.32 x 1,700.00 um (562,832 um2 of cells after the
+scan swap and 2,088,656 um2 of SRAMs at 46%, 2:1), and the die is
+3,420.56 x 1,721.76 um. Signals use met1 to met4, and the SRAMs block met1 to
+met4, so each SRAM row is a wall that a net crosses only through a gap. The
+first routed layout (run 09) showed the cost of that: nets to port 0 on a
+macro's far side went round it (a state-memory ``din0`` at 5.7 ns of slew), and
+the clock went round the north row to reach the band (7.8 ns of insertion).
 
 ::
 
-   north strip (~110 um): APB, events, clock and reset logic; north pins
-   +--------+ cfg1  state1  route1  asmB +   lane 1 SRAMs, port 1 facing south
-   | parser |   central band (~590 um):           | east: eth_port,
-   | ingress|   queues, lane pipelines,            | drain; pins at
-   | (west) |   supervisor, repacker, events       | band height
-   +--------+ cfg0  state0  route0  asmA +   lane 0 SRAMs, port 1 facing north
-   south strip (~110 um): write-back routing to port 0 of lane 0
+   north strip: far-side registers of state1 and asmB; pins above the gap
+   +------------+ cfg1 |gap| state1  route1  asmB      +
+   | parser     |       ^ clock root                   | east: eth_port,
+   | ingress    |  band: queues, lanes, supervisor,    | drain
+   | (west)     |  repacker, event queue               |
+   +------------+ cfg0 |gap| state0  route0  asmA      +
+   south strip: far-side registers of state0 and asmA
 
-The height adds up as two macro rows (2 x 416.54 um), the central band (590 um)
-and two strips (2 x 110 um), 1,643 um. Along x each row holds three 683.10 um
-macros, one 479.78 um macro and three 60 um channels, 2,709 um, which leaves
-about 500 um on the west for the ingress and parser logic and a margin on the
-east. The lookup port (port 1, whose falling-edge read binds) faces the band.
-Port 0 faces the strip and is reached around the macro through the channels.
-Some port 1 address pins (addr1[8:2]) and csb1 lie on the macro's side edge, so
-the lookup address also runs into a channel. Soft placement blockages keep logic
-out of the channels' mouths. Signals use met1 to met4. met4 and met5 carry the
-power grid, with met5 straps over the SRAMs joining their met4 pins.
+Each row runs west to east as configuration memory, clock gap, state memory,
+routing memory and assembly buffer. The clock gap stands over the clock sinks'
+centroid, which run 09's placement put at x 1,097 um, so the gap is 1,040 to
+1,160 um in both rows. The rows end about 300 um short of the east edge, which
+leaves the drain and the assembly buffers' read address (whose pins sit on the
+macros' east corners) a free path to the band.
+
+Every macro is turned so that the port the band uses faces the band. The
+configuration and routing memories use port 0 alone (north R0, south MX). The
+state memories and assembly buffers read on port 1 at the band and take port 0's
+writes on the far side (north MX, south R0), through ``far_*`` registers that
+the floorplan places in the strip beyond the pins they drive.
+
+The clock pins (clk_core, pclk, scan_clk) stand on the north edge over the
+middle of the gap, with the APB pins to their west and the event, reset and test
+pins to their east. The clock muxes and divider gates are placed in a region at
+the gap's south mouth, so the trunk is the gap's length.
+
+Only met2 and met4 run north to south. With the global router's adjustments
+(0.35 on met2, 0.1 on met4) and the met4 straps taking about a quarter of
+met4, a micron of gap carries 2.17 x 0.65 + 1.09 x 0.76 x 0.9 = 2.16 tracks.
+The nets that pass the north gap are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - north pins (APB 82, events 18, test and reset 20)
+     - 120
+   * - clock trunks
+     - 3
+   * - state memory far-side port (din0, addr0, wmask0, csb0, web0), clock and scan
+     - 49
+   * - total
+     - 172
+
+At 70% of the global router's capacity that is 172 / (2.16 x 0.7) = 114 um, so
+the gap is 120 um. The south gap has the same width and position, so the tree
+reaches the south strip straight down. The other channels carry only their own
+nets: after the state memory, its port 1 side pins and the routing memory's port
+0 side pins (18 nets, 40 um), and before each assembly buffer its far-side port
+(50 nets, 60 um). Soft blockages keep the global placer out of the gaps and
+channels. ``scripts/check_floorplan.tcl`` checks these rules on the placed
+database: outline, row order, gap width and position against the sinks'
+centroid, macro orientation by port use, the far-side drivers and their regions,
+and pin sides.
 
 Static IR drop is held to 3% per rail, counting 6 mW for each 512x32 and 4 mW
-for each 256x32 macro.
+for each 256x32 macro. met4 and met5 carry the power grid, with met5 straps
+over the SRAMs joining their met4 rings.
 
 Size
 ----

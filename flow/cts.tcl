@@ -40,8 +40,10 @@ if {$step in {divided tree}} {
     -root_buf sky130_fd_sc_hd__clkbuf_16
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
     -sink_clustering_enable
-    -sink_clustering_size 20
-    -sink_clustering_max_diameter 60
+    -sink_clustering_size 30
+    -sink_clustering_max_diameter 100
+    -distance_between_buffers 250
+    -balance_levels
     -apply_ndr none
     -dont_use_dummy_load
   }
@@ -109,23 +111,23 @@ switch $step {
         -location [list $x $y]
     }
 
-    # The core clock mux is too weak for the wire to the tree's root, so a strong buffer follows it.
-    # It is not one of the tree's buffers, which the builder would take as an existing tree.
-    set mux [$block findInst u_clock_reset.u_core_mux.u_cell]
-    set box [$mux getBBox]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [[[$mux findITerm X] getNet] getName] \
-      -buffer_name core_clock_root_buffer \
-      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    # The clock muxes take the strongest cell of their kind and drive the trunks themselves
+    foreach name {u_clock_reset.u_core_mux.u_cell u_clock_reset.u_apb_mux.u_cell} {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+    }
 
     # Clock gates drive trees of their own, so each takes the strongest gate of its kind.
     # The placer leaves many gates beside their enable logic, up to 1.7 mm from their
     # registers, so each moves to the middle of its registers before legalization.
+    # The divider gates stay in the clock root region.
     foreach inst [$block getInsts] {
       if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
       set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         [$iterm getInst] getBBox
@@ -163,14 +165,11 @@ switch $step {
     }
 
     # Trunks
-    # The builder drives its root buffer straight from the clock mux, near the ports at the top
-    # edge. At global route in an earlier run that one net held 0.99 pF, and the core root buffer
-    # and the tree's first buffer took 2.55 ns between them. Repeaters every 400 um along the
-    # path down the open west side and across the band keep each piece short.
+    # The builder puts its root buffer at the middle of the sinks' extent, some 500 um from the
+    # clock root region, and the APB tree's root lies as far. Repeaters every 400 um keep each
+    # piece of those wires short.
     set trunk_spacing 400.0
-    # insert_buffer appends a number to the root buffer's name
-    set root_buffer [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] core_clock_root_buffer*]
-    foreach driver [list $root_buffer u_clock_reset.u_apb_mux.u_cell] {
+    foreach driver {u_clock_reset.u_core_mux.u_cell u_clock_reset.u_apb_mux.u_cell} {
       buffer_trunk [[[$block findInst $driver] findITerm X] getNet] $trunk_spacing
     }
 

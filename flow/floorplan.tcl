@@ -106,18 +106,18 @@ proc top_edge {y} {
 }
 
 foreach inst [find_macros] {
-  lassign [macro_slot [$inst getName]] side column
-  dict set rows $side $column $inst
+  lassign [macro_slot [$inst getName]] side role
+  dict set rows $side $role $inst
 }
+set roles {config state routing assembly}
 foreach side {north south} {
-  foreach column {0 1 2 3} {
-    if {![dict exists $rows $side $column]} {
-      error "the $side row has no SRAM in column $column"
+  foreach role $roles {
+    if {![dict exists $rows $side $role]} {
+      error "the $side row has no $role SRAM"
     }
   }
 }
 
-set channel [snap_up $macro_channel $site_width]
 set tallest 0.0
 foreach inst [find_macros] {
   set tallest [expr {max($tallest, [ord::dbu_to_microns [[$inst getMaster] getHeight]])}]
@@ -125,32 +125,44 @@ foreach inst [find_macros] {
 set south_top [top_edge [expr {$core_y + $macro_strip + $tallest}]]
 set north_bottom [expr {[top_edge [expr {$core_top - $macro_strip}]] - $tallest}]
 
-dict for {side columns} $rows {
-  set x $core_right
-  foreach column {3 2 1 0} {
-    set inst [dict get $columns $column]
-    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+# The configuration memory ends at the clock gap's west edge and the rest start at its east edge
+proc macro_width {inst} {
+  ord::dbu_to_microns [[$inst getMaster] getWidth]
+}
+lassign [clock_gap] gap_west gap_east
+dict for {side members} $rows {
+  set config [dict get $members config]
+  set x [expr {$gap_west - [macro_width $config]}]
+  foreach role $roles {
+    set inst [dict get $members $role]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-    set x [expr {$x - $width}]
     if {$side eq "south"} {
       set y [expr {$south_top - $height}]
     } else {
       set y [expr {[top_edge [expr {$north_bottom + $height}]] - $height}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] \
-      -orientation [dict get $macro_orient $side] -exact
+      -orientation [dict get $macro_orient $side $role] -exact
     $inst setPlacementStatus FIRM
-    set x [expr {$x - $channel}]
+    set x [expr {$x + [macro_width $inst]}]
+    if {$role eq "config"} {
+      set x $gap_east
+    } elseif {[dict exists $macro_channels $role]} {
+      set x [expr {$x + [dict get $macro_channels $role]}]
+    }
+  }
+  if {$x > $core_right || $gap_west - [macro_width $config] < $core_x} {
+    error "the $side row does not fit in the core"
   }
 }
 
-# Channels between SRAMs
-# Soft blockages keep the global placer from filling the channels, whose mouths then
-# overflow in global routing.
-dict for {side columns} $rows {
-  foreach column {0 1 2} {
-    set west [[dict get $columns $column] getBBox]
-    set east [[dict get $columns [expr {$column + 1}]] getBBox]
+# Gaps and channels
+# Soft blockages keep the global placer out of the clock gaps and the channels, whose mouths
+# otherwise overflow in global routing.
+dict for {side members} $rows {
+  foreach west_role {config state routing} east_role {state routing assembly} {
+    set west [[dict get $members $west_role] getBBox]
+    set east [[dict get $members $east_role] getBBox]
     create_blockage -soft -region [list \
       [ord::dbu_to_microns [$west xMax]] \
       [ord::dbu_to_microns [expr {min([$west yMin], [$east yMin])}]] \
@@ -172,5 +184,114 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Clock root and far-side registers
+# These cells are placed here and fixed, because the global placer fails on small regions
+# (GPL-0304). The placement stage puts regions round them for legalization.
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+# Places an instance at the first free site from x along the row at y, stepping east by at
+# most the given distance
+proc place_fixed {inst x y {reach 1000000000}} {
+  global occupied
+  set row [row_at $y]
+  if {$row eq "NULL"} {
+    error "no row at y [ord::dbu_to_microns $y] for [$inst getName]"
+  }
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {[$box xMin] + max(0, ($x - [$box xMin]) / $site) * $site}]
+  set limit [expr {$x + $reach}]
+  set y [$box yMin]
+  while 1 {
+    set clash 0
+    if {[dict exists $occupied $y]} {
+      foreach span [dict get $occupied $y] {
+        lassign $span low high
+        if {$x < $high && $low < $x + $width} {
+          set x [expr {[$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site}]
+          set clash 1
+        }
+      }
+    }
+    if {!$clash} {
+      break
+    }
+  }
+  if {$x + $width > [$box xMax] || $x > $limit} {
+    error "row at y [ord::dbu_to_microns $y] has no room for [$inst getName]"
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
+}
+
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set row_step [ord::microns_to_dbu $row_height]
+
+lassign [clock_gap] gap_west gap_east
+set root_y [expr {[ord::microns_to_dbu $north_bottom] - [ord::microns_to_dbu $macro_halo] - 2 * $row_step}]
+set root_x [ord::microns_to_dbu [expr {($gap_west + $gap_east) / 2 - 20}]]
+foreach name $clock_root_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock root cell $name is missing"
+  }
+  place_fixed $inst $root_x $root_y
+  set root_y [expr {$root_y - $row_step}]
+}
+
+# Each far-side register stands beyond the macro pin that it drives, in the nearest row with room
+# within 10 um of the pin
+set far_count 0
+foreach macro [find_macros] {
+  set prefix [regsub {u_macro$} [$macro getName] far_]
+  set box [$macro getBBox]
+  set north [expr {[$box yMin] > ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set edge [expr {$north ? [$box yMax] + [ord::microns_to_dbu $macro_halo] : [$box yMin] - [ord::microns_to_dbu $macro_halo] - $row_step}]
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [string first $prefix [$driver getName]] == 0 && [[$driver getMaster] isSequential]
+          && ![dict exists $registers $driver]} {
+        dict set registers $driver [lindex [$iterm getAvgXY] 1]
+      }
+    }
+  }
+  foreach entry [lsort -integer -index 1 [lmap {inst x} $registers {list $inst $x}]] {
+    lassign $entry inst x
+    set y $edge
+    set tries 0
+    while {[catch {place_fixed $inst [expr {$x - [[$inst getMaster] getWidth] / 2}] $y [ord::microns_to_dbu 10]}]} {
+      set y [expr {$north ? $y + $row_step : $y - $row_step}]
+      if {[incr tries] > 30} {
+        error "no room beside [$macro getName] for [$inst getName]"
+      }
+    }
+    incr far_count
+  }
+}
+puts "floorplan: clock root cells and $far_count far-side registers placed beside their pins"
 
 write_db $build_dir/floorplan/$design.odb

@@ -106,8 +106,8 @@ CHECK_DB ?= $(GLOBAL_DB)
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# The check must fail on a copy with an Ethernet pin moved to the north edge, and on one with
-# an SRAM turned so that its port 1 faces away from the band.
+# The check must fail on a copy with an Ethernet pin moved to the north edge, on one with an
+# SRAM turned so that its port 1 faces away from the band, and on one with the clock gap narrowed.
 define damage_pin
 read_db $(CHECK_DB)
 set die [[ord::get_db_block] getDieArea]
@@ -127,16 +127,25 @@ $$inst setLocation $$x $$y
 $$inst setPlacementStatus FIRM
 write_db $(FLOW_BUILD)/selftest/macro.odb
 endef
-export damage_pin damage_macro
+define damage_gap
+read_db $(CHECK_DB)
+set inst [[ord::get_db_block] findInst {g_lane\[1\].u_check_lane.u_state_memory.u_macro}]
+$$inst setPlacementStatus PLACED
+$$inst setLocation [expr {[[$$inst getBBox] xMin] - 80000}] [[$$inst getBBox] yMin]
+$$inst setPlacementStatus FIRM
+write_db $(FLOW_BUILD)/selftest/gap.odb
+endef
+export damage_pin damage_macro damage_gap
 
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_BUILD)/selftest
 	@printf '%s\n' "$$damage_pin" > $(FLOW_BUILD)/selftest/pin.tcl
 	@printf '%s\n' "$$damage_macro" > $(FLOW_BUILD)/selftest/macro.tcl
+	@printf '%s\n' "$$damage_gap" > $(FLOW_BUILD)/selftest/gap.tcl
 	@CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/selftest/clean.log 2>&1; \
 	  grep '^FAIL' $(FLOW_BUILD)/selftest/clean.log > $(FLOW_BUILD)/selftest/clean.fail; \
 	  grep -q '^floorplan check:' $(FLOW_BUILD)/selftest/clean.log || { echo "the check did not run on $(CHECK_DB)"; exit 1; }
-	@for fault in pin macro; do \
+	@for fault in pin macro gap; do \
 	  $(OPENROAD) -no_init -exit $(FLOW_BUILD)/selftest/$$fault.tcl > $(FLOW_BUILD)/selftest/$$fault.log 2>&1 \
 	    || { echo "could not damage a copy ($$fault), see $(FLOW_BUILD)/selftest/$$fault.log"; exit 1; }; \
 	  CHECK_DB=$(FLOW_BUILD)/selftest/$$fault.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
@@ -148,7 +157,7 @@ check-floorplan-selftest:
 	  fi; \
 	  sed "s/^/  $$fault: /" $(FLOW_BUILD)/selftest/$$fault.fail; \
 	done
-	@echo "floorplan check selftest: both damaged copies failed as they should"
+	@echo "floorplan check selftest: every damaged copy failed as it should"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place \

@@ -161,12 +161,14 @@ proc split_high_fanout {limit} {
 switch $step {
   global {
     # Pins and fanout trees follow a first rough placement of the cells
+    protect_far_nets
     global_placement -skip_io -skip_nesterov_place
     constrain_pins
     place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
     split_high_fanout $fanout_limit
 
     global_placement -timing_driven -density $place_density
+    make_placement_regions
     global_connect
     check_supplies -floorplanning
     write_db $place_dir/${design}_global.odb

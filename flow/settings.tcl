@@ -46,28 +46,51 @@ set scan_enable_port scan_en
 set site unithd
 set core_utilization 0.46
 set core_aspect 2.0
-# Area of cells and SRAMs that sizes the core, once it is frozen; empty takes the netlist's
-set sizing_area {}
+# The outline is frozen: 562,832 um2 of cells after the scan swap and 2,088,656 um2 of SRAMs
+# at 46% give the 3,400.32 x 1,700.00 um core, whatever the netlist holds now
+set sizing_area 2651488.0
 set core_margin 10.0
 set macro_strip 110.0
-set macro_channel 60.0
 set macro_halo 2.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
-# Macro rows, west to east: configuration, state and routing memories, then the assembly
-# buffer. Lane 1 and buffer B take the north row, mirrored so that port 1 faces the band.
-set macro_orient {north MX south R0}
+# Macro rows, west to east: configuration memory, clock gap, state and routing memories, then
+# the assembly buffer. Lane 1 and buffer B take the north row. The clock gap stands over the
+# clock sinks' centroid (x 1,097 um in run 09) and carries the clock trunks, the north pins and
+# the state memory's far-side nets. The channels after the state and routing memories carry
+# only the few pins on those macros' sides and the assembly buffer's far-side nets.
+set clock_gap_center 1100.0
+set clock_gap_width 120.0
+set macro_channels {state 40.0 routing 60.0}
+
+# The port that the band uses faces the band. Configuration and routing memories use port 0
+# alone. State memories and assembly buffers read on port 1 at the band and take port 0's
+# writes on the far side, through registers placed beside its pins (far_* in the wrapper).
+set macro_orient {
+  north {config R0 state MX routing R0 assembly MX}
+  south {config MX state R0 routing MX assembly R0}
+}
+set band_port {config 0 state 1 routing 0 assembly 1}
+set far_region_depth 340.0
+
+# The clock muxes and root buffer stand at the gap's south mouth. The divider gates go beside
+# their registers like every other clock gate, so that a divided register sees one gate, as a
+# gated core register does.
+set clock_root_cells {u_clock_reset.u_core_mux.u_cell u_clock_reset.u_apb_mux.u_cell}
+set clock_root_depth 40.0
 
 set pin_hor_layer met3
 set pin_ver_layer met2
+# North pins and the clock pins stand above the clock gap: APB to its west, the rest to its east
 set pin_groups {
   west  {ingress_*}
   east  {eth_*}
-  north {apb_* event_* rst_n div_sync test_mode scan_en scan_in* scan_out*}
-  north_west {clk_core pclk scan_clk}
+  north_gap_west {apb_*}
+  north_gap_east {event_* rst_n div_sync test_mode scan_en scan_in* scan_out*}
+  north_gap_clock {clk_core pclk scan_clk}
 }
 
 # Power grid
@@ -139,12 +162,19 @@ proc find_macros {} {
 
 proc macro_slot {name} {
   if {[regexp {g_lane\W+(\d)\W+u_check_lane\W+u_(config|state|routing)_memory} $name -> lane role]} {
-    return [list [expr {$lane ? "north" : "south"}] [lsearch {config state routing} $role]]
+    return [list [expr {$lane ? "north" : "south"}] $role]
   }
   if {[regexp {u_assembly_buffer\W+u_buffer_([ab])\M} $name -> buffer]} {
-    return [list [expr {$buffer eq "b" ? "north" : "south"}] 3]
+    return [list [expr {$buffer eq "b" ? "north" : "south"}] assembly]
   }
   error "SRAM $name has no place in the floorplan"
+}
+
+# West and east edges of the clock gap, in microns
+proc clock_gap {} {
+  global clock_gap_center clock_gap_width
+  set west [expr {round(($clock_gap_center - $clock_gap_width / 2) / 0.46) * 0.46}]
+  return [list $west [expr {$west + $clock_gap_width}]]
 }
 
 proc ports_matching {patterns} {
@@ -166,17 +196,15 @@ proc constrain_pins {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set band [band_limits]
+  lassign [clock_gap] gap_west gap_east
+  set gap_middle [expr {($gap_west + $gap_east) / 2}]
   dict for {edge patterns} $pin_groups {
     set names [ports_matching $patterns]
     switch $edge {
       west  { set region left:* }
-      north { set region top:* }
-      north_west {
-        # Clock ports stand above the open ground west of the north SRAM row, so that the
-        # trunks reach the band without crossing a row or its channels
-        set row_west [tcl::mathfunc::min {*}[lmap inst [find_macros] {[$inst getBBox] xMin}]]
-        set region "top:60-[expr {[ord::dbu_to_microns [expr {$row_west - [$die xMin]}]] - 60}]"
-      }
+      north_gap_west { set region "top:[expr {$gap_west - 60}]-[expr {$gap_middle - 8}]" }
+      north_gap_east { set region "top:[expr {$gap_middle + 8}]-[expr {$gap_east + 60}]" }
+      north_gap_clock { set region "top:[expr {$gap_middle - 6}]-[expr {$gap_middle + 6}]" }
       east  {
         set low [ord::dbu_to_microns [expr {[lindex $band 0] - [$die yMin]}]]
         set high [ord::dbu_to_microns [expr {[lindex $band 1] - [$die yMin]}]]
@@ -202,4 +230,72 @@ proc band_limits {} {
     }
   }
   return [list [tcl::mathfunc::max {*}$south_top] [tcl::mathfunc::min {*}$north_bottom]]
+}
+
+# Placement regions round the clock root cells and each SRAM's far-side registers, which the
+# floorplan has placed and fixed. Legalization keeps other cells out of them.
+proc make_placement_regions {} {
+  global clock_root_cells
+  set block [ord::get_db_block]
+  set groups [dict create clock_root [lmap name $clock_root_cells {$block findInst $name}]]
+  set growth [dict create clock_root down]
+  foreach macro [find_macros] {
+    set prefix [regsub {u_macro$} [$macro getName] far_]
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+        lappend cells $inst
+      }
+    }
+    if {[llength $cells]} {
+      set name far_[regsub -all {\W+} [regsub {\.u_macro$} [$macro getName] {}] _]
+      dict set groups $name $cells
+      set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+      dict set growth $name [expr {[[$macro getBBox] yMin] > $middle ? "up" : "down"}]
+    }
+  }
+  # Each region spans its cells with 20 um to spare on either side and two rows more away from
+  # its macro, within the core, so that resized cells and the root buffers still fit. The cells
+  # may move from here on.
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 20]
+  set rows [ord::microns_to_dbu 5.44]
+  dict for {name cells} $groups {
+    set boxes [lmap inst $cells {$inst getBBox}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region \
+      [expr {max([$core xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin)}] \
+      [expr {max([$core yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - ([dict get $growth $name] eq "down" ? $rows : 0))}] \
+      [expr {min([$core xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}] \
+      [expr {min([$core yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + ([dict get $growth $name] eq "up" ? $rows : 0))}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+      $group addInst $inst
+      $inst setPlacementStatus PLACED
+    }
+    puts "place: region $name holds [llength $cells] cells"
+  }
+}
+
+# The wires from the far-side registers to their SRAM pins stay as they are: a buffer there
+# would break the rule that registers drive the far-side pins directly
+proc protect_far_nets {} {
+  set count 0
+  foreach macro [find_macros] {
+    set prefix [regsub {u_macro$} [$macro getName] far_]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string first $prefix [[$other getInst] getName]] == 0} {
+          $net setDoNotTouch 1
+          incr count
+        }
+      }
+    }
+  }
+  puts "place: $count far-side nets kept from buffering"
 }

@@ -3,9 +3,11 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # Targets
 # The band takes whatever height the cells leave between the SRAM rows, so it gets a wide window.
-set target_utilization 0.46
-set target_aspect 2.0
-set target_channel 60.0
+set target_core {3400.32 1700.00}
+set target_die {3420.56 1721.76}
+set target_gap_width 105.0
+set target_gap_reach 150.0
+set target_channels {state 30.0 routing 40.0}
 set target_strip {100.0 120.0}
 set target_band {470.0 710.0}
 set target_top_pitch 6.9
@@ -21,6 +23,10 @@ set target_pins {
   east  {eth_*}
   north {apb_* event_* clk_core pclk scan_clk rst_n div_sync test_mode scan_en scan_in* scan_out*}
 }
+set target_clock_pins {clk_core pclk scan_clk}
+set target_north_reach 60.0
+set target_root_cells {u_clock_reset.u_core_mux.u_cell u_clock_reset.u_apb_mux.u_cell}
+set target_far_pins {csb0 web0 wmask0 addr0 din0}
 set target_scan_ports {scan_clk scan_en test_mode scan_in[0] scan_in[7] scan_out[0] scan_out[7]}
 set target_macros {
   sky130_sram_2kbyte_1rw1r_32x512_8 6
@@ -46,13 +52,8 @@ proc microns {dbu} {
 }
 
 # Flow settings
-expect {$core_utilization == $target_utilization} "core utilization is set to $core_utilization, not $target_utilization"
-expect {$core_aspect == $target_aspect} "core aspect is set to $core_aspect, not $target_aspect"
-expect {$macro_channel >= $target_channel} "macro channels are set to $macro_channel um, under $target_channel um"
 expect {$signal_layers eq {met1 met4}} "signal layers are set to $signal_layers, not met1 to met4"
 expect {$tap_distance <= $target_tap_distance} "tap distance is set to $tap_distance um"
-expect {[dict get $macro_orient north] eq "MX" && [dict get $macro_orient south] eq "R0"} \
-  "macro orientations are set to $macro_orient"
 # A group may hold a stretch of its edge, such as north_west for the north edge
 dict for {edge patterns} $target_pins {
   foreach pattern $patterns {
@@ -71,15 +72,10 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-expect {abs($core_width / $core_height - $target_aspect) < 0.01} \
-  [format "core is %.1f x %.1f um, not 2:1" $core_width $core_height]
-set sizing [odb::dbDoubleProperty_find $block floorplan_sizing_area]
-expect {$sizing ne "NULL"} "the floorplan's sizing figure is missing"
-if {$sizing ne "NULL"} {
-  set utilization [expr {[$sizing getValue] / ($core_width * $core_height)}]
-  expect {abs($utilization - $target_utilization) < 0.005} \
-    [format "core was sized for %.1f%% utilization, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
-}
+expect {abs($core_width - [lindex $target_core 0]) < 0.01 && abs($core_height - [lindex $target_core 1]) < 0.01} \
+  [format "core is %.2f x %.2f um, not the frozen %.2f x %.2f um" $core_width $core_height {*}$target_core]
+expect {abs([microns [$die dx]] - [lindex $target_die 0]) < 0.01 && abs([microns [$die dy]] - [lindex $target_die 1]) < 0.01} \
+  [format "die is %.2f x %.2f um, not the frozen %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] {*}$target_die]
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 expect {$max_layer eq [lindex $target_signal_layers end]} "signals may route up to $max_layer"
 
@@ -99,6 +95,55 @@ set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set south_top {}
 set north_bottom {}
 set rows_by_side {north {} south {}}
+
+# A port is in use when its select is driven by logic; a tie cell or nothing leaves it idle
+proc port_in_use {inst port} {
+  set net [[$inst findITerm csb$port] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![string match *conb* [[[$iterm getInst] getMaster] getName]]}]
+    }
+  }
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+# Drivers of a port's pins that are not registers named far_* in the SRAM's wrapper
+proc far_drivers {inst port} {
+  global target_far_pins
+  set prefix [regsub {u_macro$} [$inst getName] far_]
+  set registers {}
+  set strays {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regsub {\[\d+\]$} $pin {}] ni [lmap name $target_far_pins {string cat $name}] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne "" && [string first $prefix [$driver getName]] == 0 && [[$driver getMaster] isSequential]} {
+      dict set registers [$driver getName] $driver
+    } else {
+      lappend strays $pin
+    }
+  }
+  return [list [dict values $registers] $strays]
+}
+
+# Distance from an instance's pin to the band edge of its macro, in dbu
+proc depth_from_band {inst pin side} {
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm $pin] getBBox]
+  expr {$side eq "north" ? [$pin_box yMin] - [$box yMin] : [$box yMax] - [$pin_box yMax]}
+}
+
+set far_registers {}
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -123,16 +168,27 @@ foreach inst $macros {
 
   set actual_side [expr {[$box yMin] > $middle ? "north" : "south"}]
   expect {$actual_side eq $side} "SRAM $name sits on the $actual_side side, not the $side side"
-  set orient [expr {$side eq "north" ? "MX" : "R0"}]
-  expect {[$inst getOrient] eq $orient} "SRAM $name is [$inst getOrient], not $orient"
 
-  # Port 1 must face the band, whatever the orientation says
-  set port [[$inst findITerm {dout1[0]}] getBBox]
+  # The port that the band uses faces the band. With both ports in use, port 1 reads at the band
+  # and port 0 is written from registers beside its far-side pins.
+  set used [lmap port {0 1} {expr {[port_in_use $inst $port] ? $port : [continue]}}]
+  expect {[llength $used] > 0} "SRAM $name has neither port in use"
+  if {$used eq {1}} {
+    expect 0 "SRAM $name uses port 1 alone"
+  }
+  set band_port [expr {$used eq {0} ? 0 : 1}]
+  set band_pin [expr {$band_port ? "dout1\[0\]" : "dout0\[0\]"}]
+  expect {[depth_from_band $inst $band_pin $side] < 2000} "port $band_port of SRAM $name does not face the band"
+  if {[llength $used] == 2} {
+    lassign [far_drivers $inst 0] registers strays
+    expect {[llength $strays] == 0} "far-side port 0 of SRAM $name has pins not driven by its far_ registers: [lrange $strays 0 4]"
+    expect {[llength $registers] > 0} "far-side port 0 of SRAM $name has no far_ registers"
+    dict set far_registers $name $registers
+  }
+
   if {$side eq "north"} {
-    expect {[$port yMin] - [$box yMin] < 2000} "port 1 of SRAM $name does not face the band"
     lappend north_bottom [$box yMin]
   } else {
-    expect {[$box yMax] - [$port yMax] < 2000} "port 1 of SRAM $name does not face the band"
     lappend south_top [$box yMax]
   }
 
@@ -150,13 +206,14 @@ foreach inst $macros {
   }
 }
 
-# Rows of SRAMs, west to east, with channels and their blockages
+# Rows of SRAMs, west to east: configuration memory, clock gap, state, routing and assembly
 set soft {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     lappend soft [$blockage getBBox]
   }
 }
+set gaps {}
 dict for {side row} $rows_by_side {
   set row [lsort -integer -index 0 $row]
   set order [lmap entry $row {lindex $entry 1}]
@@ -164,8 +221,18 @@ dict for {side row} $rows_by_side {
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     set west_box [[lindex $west 2] getBBox]
     set east_box [[lindex $east 2] getBBox]
-    set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
-    expect {$gap >= $target_channel} [format "the %s channel after %s is %.2f um wide" $side [lindex $west 1] $gap]
+    set width [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+    set role [lindex $west 1]
+    if {$role eq "config"} {
+      dict set gaps $side [list [$west_box xMax] [$east_box xMin]]
+      expect {$width >= $target_gap_width} [format "the %s clock gap is %.2f um wide, under %.0f um" $side $width $target_gap_width]
+    } elseif {[dict exists $target_channels $role]} {
+      expect {$width >= [dict get $target_channels $role]} [format "the %s channel after %s is %.2f um wide" $side $role $width]
+      if {[dict exists $gaps $side]} {
+        lassign [dict get $gaps $side] gap_west gap_east
+        expect {$width < [microns [expr {$gap_east - $gap_west}]]} "the $side channel after $role is as wide as the clock gap"
+      }
+    }
     set covered 0
     foreach box $soft {
       if {[$box xMin] <= [$west_box xMax] && [$box xMax] >= [$east_box xMin]
@@ -173,7 +240,31 @@ dict for {side row} $rows_by_side {
         set covered 1
       }
     }
-    expect {$covered} "the $side channel after [lindex $west 1] has no soft blockage"
+    expect {$covered} "the $side channel after $role has no soft blockage"
+  }
+}
+
+# The south gap lies under the north one, and both over the clock sinks' centroid once placed
+set gap_west [$core xMin]
+set gap_east [$core xMax]
+if {[dict exists $gaps north] && [dict exists $gaps south]} {
+  lassign [dict get $gaps north] gap_west gap_east
+  lassign [dict get $gaps south] south_west south_east
+  expect {abs($south_west - $gap_west) < 1000 && abs($south_east - $gap_east) < 1000} "the south gap does not lie under the clock gap"
+  set sinks_x 0.0
+  set sinks 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK" && [$inst isPlaced]} {
+      set sinks_x [expr {$sinks_x + [microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]}]
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    set centroid [expr {$sinks_x / $sinks}]
+    set middle_x [microns [expr {($gap_west + $gap_east) / 2}]]
+    expect {abs($centroid - $middle_x) <= $target_gap_reach} \
+      [format "the clock sinks' centroid (x %.0f um) lies %.0f um from the clock gap" $centroid [expr {abs($centroid - $middle_x)}]]
+    puts [format "clock gap %.2f to %.2f um, clock sinks' centroid at x %.0f um" [microns $gap_west] [microns $gap_east] $centroid]
   }
 }
 
@@ -192,6 +283,59 @@ if {[llength $south_top] && [llength $north_bottom]} {
 } else {
   set band_low [$core yMin]
   set band_high [$core yMax]
+}
+
+# Placement regions
+proc region_of {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return NULL
+  }
+  return [$group getRegion]
+}
+
+proc inside {inner outer} {
+  expr {[$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax] && [$inner yMin] >= [$outer yMin] && [$inner yMax] <= [$outer yMax]}
+}
+
+foreach name $target_root_cells {
+  set inst [$block findInst $name]
+  expect {$inst ne "NULL"} "clock root cell $name is missing"
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set region [region_of $inst]
+  expect {$region ne "NULL"} "clock root cell $name is in no placement region"
+  if {$region eq "NULL"} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    expect {[$box xMin] >= $gap_west && [$box xMax] <= $gap_east && [$box yMax] <= $band_high && $band_high - [$box yMax] < 20000
+            && [$box yMin] >= $band_low} "the region of $name is not at the clock gap's south mouth"
+    if {[$inst isPlaced]} {
+      expect {[inside [$inst getBBox] $box]} "clock root cell $name lies outside its region"
+    }
+  }
+}
+
+dict for {name registers} $far_registers {
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set north [expr {[$box yMin] > $middle}]
+  foreach inst $registers {
+    set region [region_of $inst]
+    expect {$region ne "NULL"} "far-side register [$inst getName] is in no placement region"
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach area [$region getBoundaries] {
+      expect {($north ? [$area yMin] >= [$box yMax] : [$area yMax] <= [$box yMin]) && [$area xMin] < [$box xMax] && [$area xMax] > [$box xMin]} \
+        "the region of [$inst getName] is not in the strip beside $name"
+      if {[$inst isPlaced]} {
+        expect {[inside [$inst getBBox] $area]} "far-side register [$inst getName] lies outside its region"
+      }
+    }
+  }
 }
 
 # Pins
@@ -218,10 +362,13 @@ foreach bterm [$block getBTerms] {
       switch $edge {
         west  { set on_edge [expr {[$box xMin] == [$die xMin]}] }
         east  { set on_edge [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $band_low && [$box yMax] <= $band_high}] }
-        north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+        north {
+          set reach [expr {$name in $target_clock_pins ? 0 : [ord::microns_to_dbu $target_north_reach]}]
+          set on_edge [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $gap_west - $reach && [$box xMax] <= $gap_east + $reach}]
+        }
         default { set on_edge 1 }
       }
-      expect {$on_edge} "port $name is not on the $edge edge[expr {$edge eq "east" ? " at band height" : ""}]"
+      expect {$on_edge} "port $name is not on the $edge edge[dict get {east " at band height" north " above the clock gap" west ""} $edge]"
     }
   }
 }
