@@ -35,12 +35,7 @@ record "ECO round for $step at [dict get $corner_names $corner], before: [design
 record "[expr {$step eq "setup" ? "Setup" : "Hold"}]\n[slack_table $path_delay $corner]"
 record "Electrical violations: [electrical_counts]"
 
-# The setup round only reports for now. In run 09 its repair resized 724 cells, and legalizing
-# them moved 932 cells by up to 154 um. The detailed route that followed started from 58,267
-# markers and still had 2,890 after 50 minutes, mostly on one thread, so it was stopped.
-if {$step eq "setup"} {
-  record "Setup repair is not run on the routed layout."
-} elseif {![violations]} {
+if {![violations]} {
   record "Nothing to repair in this round."
 } else {
   # Room for new cells
@@ -56,10 +51,10 @@ if {$step eq "setup"} {
 
   global_route -start_incremental
   if {$step eq "setup"} {
+    # Setup is repaired by sizing alone. In run 09 a repair that also buffered moved 932 cells
+    # by up to 154 um in legalization, and the detailed route that followed did not converge.
     repair_design
-    # The passes are bounded, so that a round on a layout far from closure ends in time for its
-    # routing: the misses it leaves stand in the reports.
-    repair_timing -setup -repair_tns 100 -max_passes 5
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 5
   } else {
     repair_timing -hold -hold_margin $hold_margin
   }
@@ -102,7 +97,12 @@ if {$step eq "setup"} {
     }
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
+  # Resized and new cells stay within 10 um and two rows of where repair put them, so that the
+  # routing round stays local. Where that cannot be done the bound is dropped and said so.
+  if {[catch {detailed_placement -max_displacement {10 5.44}} message]} {
+    record "Legalization within 10 um failed ($message), so it ran without a bound"
+    detailed_placement
+  }
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
@@ -136,10 +136,18 @@ if {$step eq "setup"} {
   detailed_route -output_drc $drc_report \
     -droute_end_iter 64 -verbose 1
 
-  # Antennas are repaired in the route stage only, since a round here costs another detailed
-  # route of 20 to 30 minutes at this size. What the ECO leaves stands in the antenna report.
+  # Antennas
+  # The hold round, the last, repairs what is left with one round of diodes and an incremental
+  # detailed route.
+  set antennas [check_antennas -report_file $target_dir/antenna.rpt]
+  if {$step eq "hold" && $antennas > 0} {
+    record "ECO antennas before repair: $antennas nets"
+    repair_antennas $diode_master -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file $target_dir/antenna.rpt]
+  }
   set markers [expr {[file exists $drc_report] ? [regexp -all -line {^violation type} [read [open $drc_report]]] : 0}]
-  record "ECO routing: $markers router DRC markers, [check_antennas -report_file $target_dir/antenna.rpt] antenna violations"
+  record "ECO routing: $markers router DRC markers, $antennas antenna violations"
 
   filler_placement $filler_masters
   check_placement -verbose
