@@ -28,7 +28,7 @@ STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(master).lef)
 
-.PHONY: scan cts route final eco views signoff backend-clean
+.PHONY: scan cts route final eco views views-selftest signoff backend-clean
 
 scan: $(SCAN_DB)
 cts: $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW_BUILD)/cts/timing_$(mode)_$(corner).rpt))
@@ -43,7 +43,7 @@ define backend_run
 	@mkdir -p $(dir $(1))
 	@echo "$(2)"
 	@start=$$(date +%s); $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }; \
-	  grep -E '^(scan|cts|route|eco|stream):' $(1) || true; echo "$(notdir $(1)) took $$(($$(date +%s) - start)) s"
+	  grep -E '^(scan|cts|route|eco|stream):|READ (PASS|FAIL)' $(1) || true; echo "$(notdir $(1)) took $$(($$(date +%s) - start)) s"
 endef
 
 # SRAM views with the input gate area that the kit's LEF leaves out, so that antenna repair
@@ -143,12 +143,21 @@ $(FLOW_BUILD)/cts/timing_$(mode)_$(corner).rpt: $(CTS_DB) constraints/$(mode).sd
 	$$(call backend_run,$(FLOW_BUILD)/cts/report_$(mode)_$(corner).log,env STAGE=cts MODE=$(mode) CORNER=$(corner) REPORT_DB=$(CTS_DB) REPORT_FILE=$$@ $(OPENROAD) -no_init -exit flow/report.tcl))))
 
 # Hand-off views
+# Each view is read back by the tool that will use it, and a read that fails stops the target
+STA ?= sta
+VIEW_SCRIPTS := flow/views.tcl $(BACKEND_COMMON)
+VIEW_CORNER_NAMES := $(foreach corner,$(CORNERS),$(call corner_name,$(corner)))
 VIEW_FILES := $(VIEWS)/gateway_engine.gds $(VIEWS)/gateway_engine.lef $(VIEWS)/gateway_engine.v \
-  $(foreach corner,$(CORNERS),$(VIEWS)/gateway_engine_$(call corner_name,$(corner)).spef \
-    $(VIEWS)/gateway_engine_$(call corner_name,$(corner)).lib) \
-  $(foreach mode,$(MODES),$(VIEWS)/gateway_engine_$(mode).sdc) $(VIEWS)/crossing_skew.rpt
+  $(VIEWS)/gateway_engine_power.v \
+  $(foreach name,$(VIEW_CORNER_NAMES),$(VIEWS)/gateway_engine_$(name).spef $(VIEWS)/gateway_engine_$(name).lib) \
+  $(foreach mode,$(MODES),$(VIEWS)/gateway_engine_$(mode).sdc) $(VIEWS)/crossing_skew.rpt $(VIEWS)/pins.rst
+VIEW_READS := $(VIEWS)/checks/lef.txt $(VIEWS)/checks/gds.txt \
+  $(foreach name,$(VIEW_CORNER_NAMES),$(VIEWS)/checks/spef_$(name).txt $(VIEWS)/checks/model_$(name).txt)
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_READS) $(VIEWS)/model_check.rpt
+	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES)) model_check.rpt
+	@cat $(VIEWS)/model_check.rpt
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS), $(words $(VIEW_READS)) read-backs passed"
 
 $(VIEWS)/gateway_engine.gds: $(FLOW_BUILD)/eco/gateway_engine.gds
 	@mkdir -p $(@D)
@@ -158,24 +167,98 @@ $(VIEWS)/%.spef: $(FLOW_BUILD)/eco/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/gateway_engine.lef: $(ECO_DB) flow/views.tcl
+$(VIEWS)/gateway_engine.lef: $(ECO_DB) $(VIEW_SCRIPTS)
 	$(call backend_run,$(VIEWS)/abstract.log,env VIEW_STEP=abstract $(OPENROAD) -no_init -exit flow/views.tcl)
 
-$(VIEWS)/gateway_engine.v: $(VIEWS)/gateway_engine.lef ;
+$(VIEWS)/gateway_engine.v $(VIEWS)/gateway_engine_power.v $(VIEWS)/checks/abstract.expected: $(VIEWS)/gateway_engine.lef ;
 
-$(VIEWS)/gateway_engine_%.sdc: $(ECO_DB) constraints/%.sdc flow/views.tcl
+$(VIEWS)/gateway_engine_%.sdc: $(ECO_DB) $(FLOW_BUILD)/eco/gateway_engine_tt_025C_1v80.spef constraints/%.sdc $(VIEW_SCRIPTS)
 	$(call backend_run,$(VIEWS)/sdc_$*.log,env VIEW_STEP=sdc MODE=$* $(OPENROAD) -no_init -exit flow/views.tcl)
 
+# Timing model and the block side of its check, each corner in a session of its own
 $(foreach corner,$(CORNERS),$(eval \
-$(VIEWS)/gateway_engine_$(call corner_name,$(corner)).lib: $(FLOW_BUILD)/eco/gateway_engine_$(call corner_name,$(corner)).spef constraints/func.sdc flow/views.tcl ; \
+$(VIEWS)/gateway_engine_$(call corner_name,$(corner)).lib: $(ECO_DB) $(FLOW_BUILD)/eco/gateway_engine_$(call corner_name,$(corner)).spef \
+  $(SRAM_LIBS) constraints/func.sdc $(VIEW_SCRIPTS) ; \
 	$$(call backend_run,$(VIEWS)/model_$(corner).log,env VIEW_STEP=model CORNER=$(corner) $(OPENROAD) -no_init -exit flow/views.tcl)))
+
+$(foreach corner,$(CORNERS),$(eval \
+$(VIEWS)/checks/block_paths_$(corner).txt: $(ECO_DB) $(FLOW_BUILD)/eco/gateway_engine_$(call corner_name,$(corner)).spef \
+  $(SRAM_LIBS) $(VIEW_SCRIPTS) ; \
+	$$(call backend_run,$(VIEWS)/paths_$(corner).log,env VIEW_STEP=paths CORNER=$(corner) $(OPENROAD) -no_init -exit flow/views.tcl)))
+
+# Read-backs
+$(VIEWS)/checks/lef.txt: $(VIEWS)/gateway_engine.lef $(VIEWS)/checks/abstract.expected $(VIEW_SCRIPTS)
+	$(call backend_run,$(VIEWS)/read_lef.log,env VIEW_STEP=read_lef $(OPENROAD) -no_init -exit flow/views.tcl)
+
+$(VIEWS)/checks/gds.txt: $(VIEWS)/gateway_engine.gds $(VIEWS)/gateway_engine.lef flow/read_gds.py
+	$(call backend_run,$(VIEWS)/read_gds.log,$(KLAYOUT) -b -r flow/read_gds.py -rd gds=$(VIEWS)/gateway_engine.gds \
+	  -rd lef=$(VIEWS)/gateway_engine.lef -rd design=gateway_engine -rd report=$@)
+
+$(foreach corner,$(CORNERS),$(eval \
+$(VIEWS)/checks/model_$(call corner_name,$(corner)).txt: $(VIEWS)/gateway_engine_$(call corner_name,$(corner)).lib \
+  $(VIEWS)/checks/block_paths_$(corner).txt $(VIEWS)/gateway_engine.v flow/read_views.tcl ; \
+	$$(call backend_run,$(VIEWS)/read_liberty_$(corner).log,env READ_STEP=liberty CORNER=$(corner) $(STA) -no_init -exit flow/read_views.tcl)))
+
+$(foreach corner,$(CORNERS),$(eval \
+$(VIEWS)/checks/spef_$(call corner_name,$(corner)).txt: $(VIEWS)/gateway_engine_$(call corner_name,$(corner)).spef \
+  $(VIEWS)/gateway_engine.v $(SRAM_LIBS) flow/read_views.tcl ; \
+	$$(call backend_run,$(VIEWS)/read_spef_$(corner).log,env READ_STEP=spef CORNER=$(corner) $(STA) -no_init -exit flow/read_views.tcl)))
+
+$(VIEWS)/model_check.rpt: $(foreach name,$(VIEW_CORNER_NAMES),$(VIEWS)/checks/model_$(name).txt)
+	@{ echo "Timing model against the block with extracted parasitics, slack in ns"; \
+	  echo "Paths: ingress_data[0] into its register, ingress_ready from its register, 7.8 ns outside, 12.0 ns clk_core"; \
+	  echo "model-block: against the block with the SDC's derates (5%, SRAMs 10%), which the model leaves out"; \
+	  echo "derated model: the model cell derated by 5%, against the block with derates"; \
+	  echo "without derates: the model against the block without derates"; \
+	  for name in $(VIEW_CORNER_NAMES); do echo; echo $$name; cat $(VIEWS)/checks/model_$$name.txt; done; } > $@
+
+$(VIEWS)/pins.rst: $(VIEWS)/gateway_engine.lef scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl $< > $@
+
+# Each read-back must fail on a damaged copy of its view: the LEF without its VDD pin, a GDS
+# without the block, a cut Liberty file, the fast model in place of the slow one and a SPEF whose
+# first nets have lost their names
+VIEW_SELFTEST := $(VIEWS)/selftest
+VIEW_SLOW := ss_100C_1v60
+
+views-selftest: $(VIEW_FILES) $(VIEWS)/checks/block_paths_slow.txt
+	@rm -rf $(VIEW_SELFTEST) && mkdir -p $(VIEW_SELFTEST)/views/checks
+	@ln -s $(abspath $(FLOW_BUILD)/kit) $(VIEW_SELFTEST)/kit
+	@cp $(VIEWS)/checks/abstract.expected $(VIEWS)/gateway_engine.v $(VIEW_SELFTEST)/views/
+	@mv $(VIEW_SELFTEST)/views/abstract.expected $(VIEW_SELFTEST)/views/checks/
+	@awk '/^  PIN VDD$$/ {skip = 1} !skip {print} /^  END VDD$$/ {skip = 0}' $(VIEWS)/gateway_engine.lef \
+	  > $(VIEW_SELFTEST)/views/gateway_engine.lef
+	@head -n 3000 $(VIEWS)/gateway_engine_$(VIEW_SLOW).lib > $(VIEW_SELFTEST)/views/gateway_engine_$(VIEW_SLOW).lib
+	@awk '/^\*NAME_MAP/ {names = 1} names && /^\*[0-9]+ / && count < 100 {$$2 = $$2 "_lost"; count++} {print}' \
+	  $(VIEWS)/gateway_engine_$(VIEW_SLOW).spef > $(VIEW_SELFTEST)/views/gateway_engine_$(VIEW_SLOW).spef
+	@mkdir -p $(VIEW_SELFTEST)/corner/views/checks && ln -s $(abspath $(FLOW_BUILD)/kit) $(VIEW_SELFTEST)/corner/kit
+	@cp $(VIEWS)/gateway_engine.v $(VIEW_SELFTEST)/corner/views/
+	@cp $(VIEWS)/checks/block_paths_slow.txt $(VIEWS)/checks/model_paths_slow.sdc $(VIEW_SELFTEST)/corner/views/checks/
+	@sed 's/^library (gateway_engine_ff_n40C_1v95)/library (gateway_engine_$(VIEW_SLOW))/' \
+	  $(VIEWS)/gateway_engine_ff_n40C_1v95.lib > $(VIEW_SELFTEST)/corner/views/gateway_engine_$(VIEW_SLOW).lib
+	@failed=0; \
+	check() { name=$$1; shift; \
+	  if "$$@" > $(VIEW_SELFTEST)/$$name.log 2>&1; then echo "FAIL the $$name read-back passed a damaged view"; failed=1; \
+	  elif grep -q 'READ FAIL' $(VIEW_SELFTEST)/$$name.log; then grep 'READ FAIL' $(VIEW_SELFTEST)/$$name.log; \
+	  else tail -n 5 $(VIEW_SELFTEST)/$$name.log; echo "FAIL the $$name read-back stopped without its verdict"; failed=1; fi; }; \
+	check lef env FLOW_BUILD=$(VIEW_SELFTEST) VIEW_STEP=read_lef $(OPENROAD) -no_init -exit flow/views.tcl; \
+	check gds $(KLAYOUT) -b -r flow/read_gds.py -rd gds=$(firstword $(KIT_GDS)) -rd lef=$(VIEWS)/gateway_engine.lef \
+	  -rd design=gateway_engine -rd report=$(VIEW_SELFTEST)/gds.txt; \
+	check liberty env FLOW_BUILD=$(VIEW_SELFTEST) READ_STEP=liberty CORNER=slow $(STA) -no_init -exit flow/read_views.tcl; \
+	check model env FLOW_BUILD=$(VIEW_SELFTEST)/corner READ_STEP=liberty CORNER=slow $(STA) -no_init -exit flow/read_views.tcl; \
+	check spef env FLOW_BUILD=$(VIEW_SELFTEST) READ_STEP=spef CORNER=slow $(STA) -no_init -exit flow/read_views.tcl; \
+	if [ $$failed = 0 ]; then echo "views selftest: every read-back failed on its damaged view"; fi; \
+	exit $$failed
+
+# The clock report runs its own sessions beside make's jobs, one at a time unless raised here
+VIEW_CLOCK_JOBS ?= 1
 
 # The clock report is also one of the own checks, which fails on a figure over its limit. The
 # hand-off copy is taken whatever the figures are, and only a missing report stops it.
 $(VIEWS)/crossing_skew.rpt: $(ECO_DB) $(foreach corner,$(CORNERS),$(FLOW_BUILD)/eco/gateway_engine_$(call corner_name,$(corner)).spef) \
   scripts/clock_report.tcl
 	@mkdir -p $(@D) $(VIEWS)/clock
-	-$(MAKE) clock-report CLOCK_DB=$(ECO_DB) CLOCK_REPORTS=$(VIEWS)/clock
+	-$(MAKE) clock-report CLOCK_DB=$(ECO_DB) CLOCK_REPORTS=$(VIEWS)/clock CLOCK_JOBS=$(VIEW_CLOCK_JOBS)
 	test -s $(VIEWS)/clock/crossing_skew.rpt
 	cp $(VIEWS)/clock/crossing_skew.rpt $@
 

@@ -213,7 +213,7 @@ proc design_counts {} {
 }
 
 # Physical-only cells stay out of the netlists
-proc write_netlist {path} {
+proc write_netlist {path args} {
   set physical {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
@@ -221,7 +221,7 @@ proc write_netlist {path} {
       lappend physical $name
     }
   }
-  write_verilog -remove_cells $physical $path
+  write_verilog {*}$args -remove_cells $physical $path
 }
 
 # Each chain of the scan description must still run, through buffers only, from its scan_in
