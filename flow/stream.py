@@ -35,8 +35,10 @@ options.lefdef_config = lefdef
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
+# KLayout ends with status 0 on sys.exit with a message, so the message is printed first
 if top is None:
-    sys.exit(f"no cell {design} in {def_file}")
+    print(f"no cell {design} in {def_file}")
+    sys.exit(1)
 
 # Cell views from the DEF's LEF are emptied and replaced by the kit's layouts
 for cell in layout.each_cell():
