@@ -1423,6 +1423,8 @@ module gateway_engine_tb;
     note($sformatf("apb_presetn at each of the %0d pclk edges of a memory access: no stale data, no stray write",
                    access_edges + 2));
 
+    test_profile_race();
+
     // a configuration write made during the memory clear survives it
     begin
       logic [9:0] early = lane_handle(1, 150);
@@ -1451,6 +1453,89 @@ module gateway_engine_tb;
       if (model.pdus_passed == 0) fail("PDU on the early-configured entry did not pass in the model");
     end
     note("configuration written during the memory clear survives it and applies");
+  endtask
+
+  // Profile write against PDUs in flight
+
+  // Seven 12-byte PDUs of lane 0, one handle each, reach the lane on consecutive cycles while
+  // PROFILE_CHECK5 changes from a counter check alone to CRC-8 at byte 4 with the counter off. The
+  // counter nibble is 5 against a maximum of 3, so the old profile gives SEQUENCE and the new one
+  // PASS, and a lane that took the CRC field's place from the old profile gives CRC. The first PASS
+  // (PDU s) had its R end on the write's edge, so PDU k saw the write s - k edges after the end of
+  // its R. Edges -3 to 3 run from the one before A to the one after C0.
+  task automatic test_profile_race();
+    localparam int PROFILE = 5;
+    localparam int COUNT = 7;
+    logic [31:0]     old_check = profile_check_word(0, 0, 8, 1'b0, 1, 3);
+    logic [31:0]     new_check = profile_check_word(1, 4, 8, 1'b0, 0, 3);
+    logic [31:0]     data = profile_data_word(0, 8'h5D);
+    profile_fields_t mixed = decode_profile(new_check, data);
+    logic [9:0]      handles[COUNT];
+    logic [9:0]      closing = lane_handle(0, 240);
+    bit [6:0]        positions = '0;
+    string           firsts = "";
+
+    mixed.crc_offset = 0;
+    foreach (handles[k]) begin
+      handles[k] = lane_handle(0, 232 + k);
+      configure_handle(handles[k], PROFILE, 0, routing_value(8'(random.next()), 0, 0, 1, handles[k]));
+    end
+
+    for (int offset = -10; offset <= 4; offset++) begin
+      pdu_item     pdus[$];
+      ingress_word first_word;
+      ingress_word last_word;
+      int          first_new = COUNT;
+      set_profile(PROFILE, old_check, data);
+      foreach (handles[k]) begin
+        pdu_item pdu;
+        do begin
+          pdu = model.make_pdu(handles[k], 12, 5, random);
+          model.seal_under(pdu, new_check, data);
+        end while (model.expected_crc(pdu, mixed) == {24'd0, pdu.payload[4]});
+        pdus.push_back(pdu);
+      end
+      // The unconfigured PDU last shows, by its event, that every PDU before it without an event passed
+      pdus.push_back(model.make_pdu(closing, 12, 0, random));
+
+      model.open_profile_write(PROFILE, new_check, data);
+      fork
+        begin
+          if (offset < 0) wait_cycles(-offset);
+          register_write(ADDRESS_PROFILE_BASE + 12'(8 * PROFILE), new_check);
+        end
+        begin
+          if (offset > 0) wait_cycles(offset);
+          send(pdus);
+          first_word = stream.first_word;
+          last_word  = stream.last_word;
+        end
+      join
+      wait_accepted();
+      model.close_profile_write();
+      wait_quiet(4000, 8);
+
+      if (last_word.accept_edge - first_word.accept_edge != longint'(COUNT))
+        fail($sformatf("profile write, offset %0d: %0d words taken over %0d cycles", offset, COUNT + 1,
+                       last_word.accept_edge - first_word.accept_edge + 1));
+      for (int k = 0; k < COUNT; k++) begin
+        if (pdus[k].verdict == PASS && first_new == COUNT) first_new = k;
+        if (pdus[k].verdict != PASS && first_new < COUNT)
+          fail($sformatf("profile write, offset %0d: PDU %0d took the old profile after PDU %0d took the new",
+                         offset, k, first_new));
+      end
+      firsts = {firsts, $sformatf(" %0d", first_new)};
+      if (first_new > 0 && first_new < COUNT)
+        for (int k = 0; k < COUNT; k++)
+          if (first_new - k >= -3 && first_new - k <= 3) positions[first_new - k + 3] = 1'b1;
+    end
+    set_profile(PROFILE, old_check, data);
+    foreach (positions[position])
+      if (!positions[position])
+        fail($sformatf("no round had the profile write land %0d edges from the end of a PDU's R, first new PDU%s",
+                       position - 3, firsts));
+    note($sformatf("profile write on every edge from before A to after C0, each PDU under one profile whole (first new PDU%s)",
+                   firsts));
   endtask
 
   // 10. Resets

@@ -395,7 +395,16 @@ package gateway_reference;
     bit          race;
     state_word_t state_sweep_first;
     state_word_t state_pdu_first;
+    bit          choice;
   } expected_event_t;
+
+  // A PDU taken while a write to its profile may land: its verdict and state under the old profile
+  // (0) and under the new one (1)
+  class profile_choice;
+    pdu_item     pdu;
+    int          kinds[2];
+    state_word_t states[2];
+  endclass
 
   class gateway_model;
     config_word_t    config_memory[1024];
@@ -432,6 +441,11 @@ package gateway_reference;
     int              write_handle;
     state_word_t     write_word;
     write_place      write_places[$];
+
+    int              racing_profile;
+    logic [31:0]     racing_check;
+    logic [31:0]     racing_data;
+    profile_choice   choices[2][$];
 
     function new();
       reset(0);
@@ -471,6 +485,9 @@ package gateway_reference;
       tracked_states.delete();
       write_handle = -1;
       write_places.delete();
+      racing_profile = -1;
+      choices[0].delete();
+      choices[1].delete();
     endfunction
 
     function profile_fields_t profile(int index);
@@ -515,6 +532,17 @@ package gateway_reference;
       if (size == 0 || fields.crc_offset + size > pdu.payload.size()) return;
       crc = expected_crc(pdu, fields);
       for (int i = 0; i < size; i++) pdu.payload[fields.crc_offset + i] = crc[8*i +: 8];
+    endfunction
+
+    function void seal_under(pdu_item pdu, logic [31:0] check, logic [31:0] data);
+      int          index = int'(config_memory[pdu.handle].profile);
+      logic [31:0] saved_check = profile_check[index];
+      logic [31:0] saved_data = profile_data[index];
+      profile_check[index] = check;
+      profile_data[index]  = data;
+      seal(pdu);
+      profile_check[index] = saved_check;
+      profile_data[index]  = saved_data;
     endfunction
 
     function logic [31:0] expected_crc(pdu_item pdu, profile_fields_t fields);
@@ -641,11 +669,16 @@ package gateway_reference;
         place_pdu(pdu, cycle);
         return -1;
       end
+      if (racing_profile >= 0 && int'(config_memory[pdu.handle].profile) == racing_profile &&
+          choose_profile(pdu, cycle)) begin
+        return -1;
+      end
       kind = evaluate(pdu, state_memory[pdu.handle], next);
       pdu.verdict         = kind;
       expected.word       = lane_event(kind, pdu.handle);
       expected.taken_edge = pdu.taken_edge;
       expected.race       = 0;
+      expected.choice     = 0;
       if (pdu.race && timeout_due(pdu.handle, cycle)) begin
         // The sweep may or may not reach the entry first; both outcomes are kept
         state_word_t timed_out_state = state_memory[pdu.handle];
@@ -676,6 +709,84 @@ package gateway_reference;
     function bit counter_in_range(pdu_item pdu);
       profile_fields_t fields = profile_of(pdu.handle);
       return counter_value(pdu, fields) <= fields.counter_max;
+    endfunction
+
+    // Racing profile write. From open to close, a PDU of that profile may be checked under the old or
+    // the new words, and both outcomes are kept until its event, or a later event of its lane, shows
+    // which one it got. A verdict that mixes the two fits neither. Records are not modelled here, so
+    // such PDUs must not forward, and where both sides pass, the old one's state is kept.
+
+    function void open_profile_write(int index, logic [31:0] check, logic [31:0] data);
+      racing_profile = index;
+      racing_check   = check & 32'h07FF_FFFF;
+      racing_data    = data & 32'h0000_FF7F;
+    endfunction
+
+    function void close_profile_write();
+      profile_check[racing_profile] = racing_check;
+      profile_data[racing_profile]  = racing_data;
+      racing_profile = -1;
+    endfunction
+
+    // Returns 1 when the two profiles give different outcomes and the PDU was queued as a choice
+    function bit choose_profile(pdu_item pdu, longint cycle);
+      int              lane = int'(^pdu.handle);
+      profile_choice   choice = new();
+      expected_event_t expected;
+      logic [31:0]     old_check = profile_check[racing_profile];
+      logic [31:0]     old_data = profile_data[racing_profile];
+      choice.pdu = pdu;
+      choice.kinds[0] = evaluate(pdu, state_memory[pdu.handle], choice.states[0]);
+      profile_check[racing_profile] = racing_check;
+      profile_data[racing_profile]  = racing_data;
+      choice.kinds[1] = evaluate(pdu, state_memory[pdu.handle], choice.states[1]);
+      profile_check[racing_profile] = old_check;
+      profile_data[racing_profile]  = old_data;
+      if (choice.kinds[0] == choice.kinds[1] && choice.states[0] == choice.states[1]) return 0;
+      pdu.verdict         = -1;
+      expected.word       = lane_event(choice.kinds[1], pdu.handle);
+      expected.taken_edge = pdu.taken_edge;
+      expected.race       = 0;
+      expected.choice     = 1;
+      lane_events[lane].push_back(expected);
+      choices[lane].push_back(choice);
+      if (choice.kinds[0] == PASS || choice.kinds[1] == PASS) seen(pdu.handle, cycle);
+      return 1;
+    endfunction
+
+    function void settle_choice(int lane, int which);
+      profile_choice choice = choices[lane].pop_front();
+      void'(lane_events[lane].pop_front());
+      choice.pdu.verdict = choice.kinds[which];
+      set_state(choice.pdu.handle, choice.states[which]);
+      if (choice.kinds[which] == PASS) pdus_passed++;
+      else pdus_failed++;
+    endfunction
+
+    // Settles the choices at the head of the lane against an event word. A choice of another handle
+    // with a passing side passed, since its event would have come first.
+    function string match_choice(int lane, logic [15:0] word, output bit settled);
+      settled = 0;
+      while (lane_events[lane].size() != 0 && lane_events[lane][0].choice) begin
+        profile_choice choice = choices[lane][0];
+        int            passing = (choice.kinds[0] == PASS) ? 0 : (choice.kinds[1] == PASS) ? 1 : -1;
+        if (word[9:0] == choice.pdu.handle) begin
+          for (int which = 0; which < 2; which++) begin
+            if (choice.kinds[which] != PASS && lane_event(choice.kinds[which], choice.pdu.handle) == word) begin
+              settle_choice(lane, which);
+              settled = 1;
+              return "";
+            end
+          end
+          return $sformatf("event %s during a profile write, where the old profile gives %s and the new %s",
+                           event_text(word), kind_name(choice.kinds[0]), kind_name(choice.kinds[1]));
+        end
+        if (passing < 0)
+          return $sformatf("event %s, expected %s or %s of handle %0d next on lane %0d", event_text(word),
+                           kind_name(choice.kinds[0]), kind_name(choice.kinds[1]), choice.pdu.handle, lane);
+        settle_choice(lane, passing);
+      end
+      return "";
     endfunction
 
     // Parser side
@@ -913,6 +1024,11 @@ package gateway_reference;
         return $sformatf("event %s has bits 11:10 that do not fit its handle", event_text(word));
       if (word[15:12] == EVENT_TIMEOUT) return timeout_event(word[9:0], cycle);
       if (int'(word[9:0]) == write_handle) return place_event(word);
+      begin
+        bit    settled;
+        string message = match_choice(lane, word, settled);
+        if (message != "" || settled) return message;
+      end
       if (lane_events[lane].size() == 0)
         return $sformatf("unexpected event %s", event_text(word));
       if (lane_events[lane][0].word != word)

@@ -28,3 +28,17 @@ counter_case(255, 1, 1, "1:8P 2:20P");
 counter_case(255, 1, 1, "1:20P 2:8P");
 counter_case(255, 1, 1, "1P - - 2P - - 3P");
 counter_case(255, 1, 1, "1:32P - 2:64P - - 3:4P 4:17P");
+
+// A three- or four-beat PDU and a one-beat PDU of the same handle back to back, in both orders
+counter_case(255, 1, 1, "1:64P 2:8P");
+counter_case(255, 1, 1, "1:64P 1:8R");
+counter_case(255, 1, 1, "1:64P 3:8S");
+counter_case(255, 1, 1, "1:8P 2:64P");
+counter_case(255, 1, 1, "1:8P 1:64R");
+counter_case(255, 1, 1, "1:8P 3:64S");
+counter_case(255, 1, 1, "1:40P 2:8P");
+counter_case(255, 1, 1, "1:40P 1:8R");
+counter_case(255, 1, 1, "1:40P 3:8S");
+counter_case(255, 1, 1, "1:8P 2:40P");
+counter_case(14,  1, 0, "14:64P 0:8P 0:64R 1:8P 3:49S 4:4P");
+counter_case(255, 2, 1, "10:48P 12:4P 12:33R 15:16S 16:48P 16:5R");
