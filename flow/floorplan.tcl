@@ -125,14 +125,23 @@ foreach inst [find_macros] {
 set south_top [top_edge [expr {$core_y + $macro_strip + $tallest}]]
 set north_bottom [expr {[top_edge [expr {$core_top - $macro_strip}]] - $tallest}]
 
-# The configuration memory ends at the clock gap's west edge and the rest start at its east edge
+# The macros west of the clock gap end at its west edge, the rest start at its east edge
 proc macro_width {inst} {
   ord::dbu_to_microns [[$inst getMaster] getWidth]
 }
 lassign [clock_gap] gap_west gap_east
+set west_roles [lrange $roles 0 [lsearch $roles $clock_gap_after]]
 dict for {side members} $rows {
-  set config [dict get $members config]
-  set x [expr {$gap_west - [macro_width $config]}]
+  set x $gap_west
+  foreach role [lreverse $west_roles] {
+    set x [expr {$x - [macro_width [dict get $members $role]]}]
+    if {$role ne $clock_gap_after} {
+      set x [expr {$x - [dict get $macro_channels $role]}]
+    }
+  }
+  if {$x < $core_x} {
+    error "the $side row does not fit west of the clock gap"
+  }
   foreach role $roles {
     set inst [dict get $members $role]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
@@ -145,14 +154,14 @@ dict for {side members} $rows {
       -orientation [dict get $macro_orient $side $role] -exact
     $inst setPlacementStatus FIRM
     set x [expr {$x + [macro_width $inst]}]
-    if {$role eq "config"} {
+    if {$role eq $clock_gap_after} {
       set x $gap_east
     } elseif {[dict exists $macro_channels $role]} {
       set x [expr {$x + [dict get $macro_channels $role]}]
     }
   }
-  if {$x > $core_right || $gap_west - [macro_width $config] < $core_x} {
-    error "the $side row does not fit in the core"
+  if {$x > $core_right} {
+    error "the $side row does not fit east of the clock gap"
   }
 }
 

@@ -356,6 +356,16 @@ dict for {chain order} $chains {
 }
 
 # Stitching
+# The far-side SRAM nets are kept from buffering, which also bars new connections, so the
+# flag is lifted while the chains are stitched.
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
+
 proc remove_if_unused {inst} {
   set block [ord::get_db_block]
   foreach iterm [$inst getITerms] {
@@ -425,6 +435,10 @@ dict for {chain order} $chains {
       odb::dbNet_destroy $old_net
     }
   }
+}
+
+foreach net $kept_nets {
+  $net setDoNotTouch 1
 }
 
 # Port buffers for scan_in, which had no loads when the ports were buffered

@@ -57,14 +57,16 @@ set macro_top_offset 0.8
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
-# Macro rows, west to east: configuration memory, clock gap, state and routing memories, then
-# the assembly buffer. Lane 1 and buffer B take the north row. The clock gap stands over the
-# clock sinks' centroid (x 1,097 um in run 09) and carries the clock trunks, the north pins and
-# the state memory's far-side nets. The channels after the state and routing memories carry
-# only the few pins on those macros' sides and the assembly buffer's far-side nets.
-set clock_gap_center 1100.0
+# Macro rows, west to east: configuration and state memories, clock gap, routing memory and
+# assembly buffer. Lane 1 and buffer B take the north row. The configuration memory stands
+# flush with the core's west edge, which puts the clock gap at x 1,436 to 1,556 um, over the
+# middle of the clock sinks' extent (x 15 to 2,830 um in a trial placement), so that the
+# tree's farthest sinks on either side lie as near its root as they can. The gap carries the
+# clock trunks and the north pins. The channel after the configuration memory carries the state
+# memory's far-side nets, the one after the routing memory the assembly buffer's.
 set clock_gap_width 120.0
-set macro_channels {state 40.0 routing 60.0}
+set clock_gap_after state
+set macro_channels {config 60.0 routing 60.0}
 
 # The port that the band uses faces the band. Configuration and routing memories use port 0
 # alone. State memories and assembly buffers read on port 1 at the band and take port 0's
@@ -170,11 +172,23 @@ proc macro_slot {name} {
   error "SRAM $name has no place in the floorplan"
 }
 
-# West and east edges of the clock gap, in microns
+# West and east edges of the clock gap, in microns: the macros before it stand flush with the
+# core's west edge
 proc clock_gap {} {
-  global clock_gap_center clock_gap_width
-  set west [expr {round(($clock_gap_center - $clock_gap_width / 2) / 0.46) * 0.46}]
-  return [list $west [expr {$west + $clock_gap_width}]]
+  global clock_gap_width clock_gap_after macro_channels
+  set x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+  set widths {}
+  foreach inst [find_macros] {
+    dict set widths [lindex [macro_slot [$inst getName]] 1] [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  }
+  foreach role {config state routing assembly} {
+    set x [expr {$x + [dict get $widths $role]}]
+    if {$role eq $clock_gap_after} {
+      break
+    }
+    set x [expr {$x + [dict get $macro_channels $role]}]
+  }
+  return [list $x [expr {$x + $clock_gap_width}]]
 }
 
 proc ports_matching {patterns} {

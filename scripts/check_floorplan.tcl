@@ -7,7 +7,8 @@ set target_core {3400.32 1700.00}
 set target_die {3420.56 1721.76}
 set target_gap_width 105.0
 set target_gap_reach 150.0
-set target_channels {state 30.0 routing 40.0}
+set target_gap_after state
+set target_channels {config 40.0 routing 40.0}
 set target_strip {100.0 120.0}
 set target_band {470.0 710.0}
 set target_top_pitch 6.9
@@ -223,7 +224,7 @@ dict for {side row} $rows_by_side {
     set east_box [[lindex $east 2] getBBox]
     set width [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
     set role [lindex $west 1]
-    if {$role eq "config"} {
+    if {$role eq $target_gap_after} {
       dict set gaps $side [list [$west_box xMax] [$east_box xMin]]
       expect {$width >= $target_gap_width} [format "the %s clock gap is %.2f um wide, under %.0f um" $side $width $target_gap_width]
     } elseif {[dict exists $target_channels $role]} {
@@ -244,27 +245,27 @@ dict for {side row} $rows_by_side {
   }
 }
 
-# The south gap lies under the north one, and both over the clock sinks' centroid once placed
+# The south gap lies under the north one, and both over the middle of the clock sinks' extent
+# once placed, which is where the tree's root sits
 set gap_west [$core xMin]
 set gap_east [$core xMax]
 if {[dict exists $gaps north] && [dict exists $gaps south]} {
   lassign [dict get $gaps north] gap_west gap_east
   lassign [dict get $gaps south] south_west south_east
   expect {abs($south_west - $gap_west) < 1000 && abs($south_east - $gap_east) < 1000} "the south gap does not lie under the clock gap"
-  set sinks_x 0.0
-  set sinks 0
+  set sinks_x {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && [[$inst getMaster] getType] ne "BLOCK" && [$inst isPlaced]} {
-      set sinks_x [expr {$sinks_x + [microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]}]
-      incr sinks
+      lappend sinks_x [microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
     }
   }
-  if {$sinks > 0} {
-    set centroid [expr {$sinks_x / $sinks}]
+  if {[llength $sinks_x]} {
+    set middle [expr {([tcl::mathfunc::min {*}$sinks_x] + [tcl::mathfunc::max {*}$sinks_x]) / 2}]
     set middle_x [microns [expr {($gap_west + $gap_east) / 2}]]
-    expect {abs($centroid - $middle_x) <= $target_gap_reach} \
-      [format "the clock sinks' centroid (x %.0f um) lies %.0f um from the clock gap" $centroid [expr {abs($centroid - $middle_x)}]]
-    puts [format "clock gap %.2f to %.2f um, clock sinks' centroid at x %.0f um" [microns $gap_west] [microns $gap_east] $centroid]
+    expect {abs($middle - $middle_x) <= $target_gap_reach} \
+      [format "the middle of the clock sinks' extent (x %.0f um) lies %.0f um from the clock gap" $middle [expr {abs($middle - $middle_x)}]]
+    puts [format "clock gap %.2f to %.2f um, clock sinks from x %.0f to %.0f um" [microns $gap_west] [microns $gap_east] \
+      [tcl::mathfunc::min {*}$sinks_x] [tcl::mathfunc::max {*}$sinks_x]]
   }
 }
 
