@@ -155,3 +155,154 @@ Smaller corrections made at the same time: the latency count includes stages A
 and R (12 cycles at most for a one-beat PDU against 16), the SRAM read timing is
 marked as an estimate from a typical-only model, and the floorplan notes that
 port 1's address pins addr1[8:2] and csb1 lie on the macro's side edge.
+
+Revision after the first full pass
+----------------------------------
+
+The first routed layout (run 09) missed its clock and setup targets, and the
+plan was revised: the lane's profile path, the SRAM port use, a clock gap over
+the clock sinks and a tree budget from the root down. A review of the revised
+plan, given only the requirements and the plan, found R1 to R5. A second review,
+given only the requirements and the design as revised (plan, RTL, constraints,
+floorplan scripts and models), found V1 to V7. Rows 17 to 20 came from writing
+the bench cases and from the surviving mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A register stage on a far-side port of the state memory leaves four
+       writes that the state read has not seen, and the bypass compares three.
+       With handles H, X, Y, Z, H on consecutive cycles in one lane, the second H
+       steps from the state before the first and gets a false alive-step result.
+     - high
+     - The state memory's write port is on the far side behind the ``far_*``
+       registers, and the K bypass compares four writes, newest first. The lane
+       model has the stage.
+     - lane pipeline model (fails with a three-write bypass); bench
+       ``spacing``, state bypass cases (H X Y Z H, H's next PDU 1 to 7 PDUs
+       later, H in every subset of the four places before its last PDU, all on
+       consecutive cycles)
+   * - R2
+     - The tree budget took the farthest sink at 1.7 mm. The ingress registers
+       at the west edge and the far-side registers in the strips lie 2.0 to
+       2.5 mm from the root, which gives 3.6 to 3.8 ns at the plan's rate.
+     - high
+     - Budget from the clock pin to the farthest sinks, a south gap under the
+       clock gap, and a trial tree before the floorplan is frozen.
+     - clock report at ss, tt and ff in both modes (insertion per clock)
+   * - R3
+     - A divider gate at the root gives divided registers one gate more than
+       ungated core registers, about 0.5 ns of the 0.6 ns crossing-skew limit.
+     - high
+     - The divider gates stand beside their registers like every functional
+       gate, and the tree is balanced branch by branch.
+     - clock report (skew at every crossing pair, each corner and mode)
+   * - R4
+     - A far-side clk_half read port with registers at both ends leaves idle
+       port cycles at each frame start, about 4,300 burst cycles.
+     - medium
+     - The clk_core write port takes the far side, and the buffer is handed
+       over one cycle after its last write.
+     - bench ``workload`` (FIGURE burst_cycles against 4,200)
+   * - R5
+     - The clock gap's width counted met3, which runs east to west. On met2 and
+       met4 alone, about 50 of 170 nets overflow a 72 um gap.
+     - medium
+     - The width is derived on met2 and met4 from the 172 nets that pass
+       (120 um).
+     - floorplan check (gap width); global-route overflow in the gap region
+   * - V1
+     - The CRC field's first lane was summed from the profile table at the end
+       of R, the profile itself taken at the end of P. A profile write landing
+       on that edge mixed the two: a PDU that passes under either profile alone
+       failed its CRC.
+     - medium
+     - The field lane is formed in P from the same table read as the profile.
+     - bench ``apb`` (a profile write landing on every core edge from the one
+       before a PDU's A to the one after its C0, with only the old or the new
+       verdict accepted; it fails on the lane before the fix)
+   * - V2
+     - The root sits over the sinks' centroid (x 1,100 um), but sinks reach
+       the east edge: about 3.2 mm of path to the band's east end.
+     - medium
+     - Open. Measured per clock and branch in the run records.
+     - clock report at ss, tt and ff
+   * - V3
+     - Only the macros' top edges follow the 6.9 um routing tile, and in the
+       north row the band-facing pins are on the bottom edge.
+     - low
+     - Open, watched in the global-route congestion along the north row's
+       bottom edge.
+     - global-route overflow map
+   * - V4
+     - The plan quoted a burst of 4,176 cycles after the revision measured
+       4,178.
+     - low
+     - The plan quotes the measured figure.
+     - bench ``workload``
+   * - V5
+     - The latency sentence and table of the plan disagreed by one cycle.
+     - low
+     - Corrected; the margin is one cycle (15 of 16).
+     - bench ``latency``
+   * - V6
+     - The plan put the divider gates at the clock gap's mouth while the flow
+       places them beside their registers.
+     - low
+     - The plan follows the flow (see R3).
+     - clock report (crossing skew)
+   * - V7
+     - The lane model covers one- and two-beat tokens only, so a 3- or 4-beat
+       PDU followed at once by a 1-beat PDU of the same handle is not model
+       checked.
+     - low
+     - The bench takes those cases.
+     - bench ``checks`` (alive-counter rows with 3- and 4-beat PDUs next to
+       1-beat PDUs of the same handle, in both orders)
+   * - 17
+     - The both-buffers term of drain_idle never changes a close. While both
+       buffers wait for the drain, the filling buffer is one of them, so the
+       repacker holds nothing and no close rule can fire. drain_idle is a
+       register, and in the cycle after a release the repacker still holds
+       nothing. The mutant that drops the term therefore shows at no port.
+     - low
+     - None. The term is redundant and stays as written.
+     - no test can cover it (mutant 13 survives)
+   * - 18
+     - The free-running divider in reset only matters to flops that need an
+       edge to take their reset. In silicon that is drain_read, an SRAM select.
+       In simulation it is also every asynchronously reset flop of the divided
+       domains whose reset is low from time zero, since no falling edge ever
+       arrives. A divider that stops in reset then leaves eth_last at 0 and the
+       first Ethernet word after power-up is not the empty word.
+     - low
+     - None in the RTL. The sign-off mutant runs start from all ones, where the
+       divided-domain resets always fall with an edge and the mutant only
+       changes how many divided edges come in reset, so it survives there
+       (mutant 107).
+     - bench, every run from a zero start except ``resets`` (``make bench``)
+   * - 19
+     - A table write also loads the lane's read-data register when the
+       direction term of the table read-done condition is lost. The APB side
+       copies that register only when a read completes, and every read loads it
+       again before then, so MEMORY_RDATA never shows the difference.
+     - low
+     - None. MEMORY_RDATA is loaded on reads alone.
+     - bench ``apb`` (MEMORY_RDATA across memory writes to either lane); mutant
+       99 survives
+   * - 20
+     - From a random start a reset synchronizer can start at 0, and its domain
+       then never sees a falling reset. In simulation, registers with an
+       asynchronous reset behind a clock gate keep their start values through
+       power-on reset. MEMORY_WDATA then reads a random reset value and
+       profile 0 gives false LENGTH events. Silicon resets on the level.
+     - medium
+     - Open. The sign-off gate-level runs use three random starts.
+     - bench ``apb`` and ``latency`` fail from random starts 1 and 2

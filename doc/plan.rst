@@ -183,8 +183,9 @@ to a valid event at the event port. Counted in clk_core edges after that one:
    * - event queue (shown at once when empty) to the clk_qtr edge
      - 1 to 4
 
-That is 8 + beats + up to 4: 12 for a one-beat PDU with the worst clk_qtr phase
+That is 7 + beats + up to 4: 12 for a one-beat PDU with the worst clk_qtr phase
 and 15 for a four-beat one, which is what the bench's latency run measures. The
+margin is one cycle, so no later change may add a stage on this path. The
 parser sends a PDU's beats only once all its bytes are in, so the count starts
 from the PDU's last word whatever its length.
 
@@ -198,7 +199,7 @@ one 8-byte record (a 2-byte header and a 6-byte field) for one PDU in four, whic
 is 2 bytes per PDU on average, headers included, so the port runs at exactly its
 capacity. A 4,096-PDU burst then takes 4,096 cycles of ingress, about 30 cycles
 until the first frame closes (16 words), and the pipeline latency: about 4,150
-cycles against the bound of 4,200. Frames must therefore follow each other with
+cycles against the bound of 4,200 (the workload run measures 4,178). Frames must therefore follow each other with
 no idle cycle, which is why the Ethernet port reads the next buffer's first word
 while it sends the current one.
 
@@ -214,8 +215,8 @@ stage placed beside them (the ``far_`` registers), without reset because a reset
 must never move an SRAM input inside its setup window. A write therefore reaches
 the macro one cycle after the repacker issues it, and a closed buffer is handed
 to clk_half one cycle after the close, once its last write has left the stage.
-In that cycle the buffer already counts as closed for the drain's idle flag, and
-the bench's workload run still measures the burst at 4,176 cycles.
+In that cycle the buffer already counts as closed for the drain's idle flag. The
+workload run measures the burst at 4,178 cycles with the lane's added stage.
 
 Clocks
 ------
@@ -396,59 +397,75 @@ the clock went round the north row to reach the band (7.8 ns of insertion).
 ::
 
    north strip: far-side registers of state1 and asmB; pins above the gap
-   +------------+ cfg1 |gap| state1  route1  asmB      +
-   | parser     |       ^ clock root                   | east: eth_port,
-   | ingress    |  band: queues, lanes, supervisor,    | drain
-   | (west)     |  repacker, event queue               |
-   +------------+ cfg0 |gap| state0  route0  asmA      +
+   +cfg1    state1 |gap| route1  asmB          +
+   | parser        ^ clock root                 | east: eth_port,
+   | ingress   band: queues, lanes, supervisor, | drain
+   | (west)    repacker, event queue            |
+   +cfg0    state0 |gap| route0  asmA          +
    south strip: far-side registers of state0 and asmA
 
-Each row runs west to east as configuration memory, clock gap, state memory,
-routing memory and assembly buffer. The clock gap stands over the clock sinks'
-centroid, which run 09's placement put at x 1,097 um, so the gap is 1,040 to
-1,160 um in both rows. The rows end about 300 um short of the east edge, which
-leaves the drain and the assembly buffers' read address (whose pins sit on the
-macros' east corners) a free path to the band.
+Each row runs west to east as configuration memory, state memory, clock gap,
+routing memory and assembly buffer. The configuration memory stands flush with
+the core's west edge, which puts the gap at x 1,436 to 1,556 um in both rows.
+That is the middle of the clock sinks' extent, which runs from the ingress
+registers at the west edge to the Ethernet port near the east edge. The tree
+builder puts its root buffer at the middle of that extent whatever the root's
+place, so a gap over the sinks' centroid (x 1,100 um) cost a 540 um trunk and
+about 0.7 ns more latency at the farthest branch in a trial tree. The rows end
+about 630 um short of the east edge, which leaves the drain and the assembly
+buffers' read address (whose pins sit on the macros' east corners) a free path
+to the band.
 
 Every macro is turned so that the port the band uses faces the band. The
 configuration and routing memories use port 0 alone (north R0, south MX). The
 state memories and assembly buffers read on port 1 at the band and take port 0's
 writes on the far side (north MX, south R0), through ``far_*`` registers that
-the floorplan places in the strip beyond the pins they drive.
+the floorplan places in the strip beyond the pins they drive. Their nets to the
+pins are kept from buffering.
 
 The clock pins (clk_core, pclk, scan_clk) stand on the north edge over the
 middle of the gap, with the APB pins to their west and the event, reset and test
-pins to their east. The clock muxes and divider gates are placed in a region at
-the gap's south mouth, so the trunk is the gap's length.
+pins to their east. The clock muxes are placed in a region at the gap's south
+mouth, so the trunk is the gap's length.
 
 Only met2 and met4 run north to south. With the global router's adjustments
 (0.35 on met2, 0.1 on met4) and the met4 straps taking about a quarter of
 met4, a micron of gap carries 2.17 x 0.65 + 1.09 x 0.76 x 0.9 = 2.16 tracks.
-The nets that pass the north gap are:
+The nets that pass each gap or channel are:
 
 .. list-table::
    :header-rows: 1
 
-   * - nets
+   * - opening
+     - nets
      - count
-   * - north pins (APB 82, events 18, test and reset 20)
-     - 120
-   * - clock trunks
-     - 3
-   * - state memory far-side port (din0, addr0, wmask0, csb0, web0), clock and scan
-     - 49
-   * - total
-     - 172
+     - width at 70% of capacity
+     - width
+   * - clock gap
+     - north pins (APB 82, events 18, test and reset 20), clock trunks
+     - 123
+     - 81 um
+     - 120 um
+   * - after the configuration memory
+     - state memory far-side port (din0, addr0, wmask0, csb0, web0), its
+       clock and scan, the configuration memory's side pins
+     - 59
+     - 39 um
+     - 60 um
+   * - after the routing memory
+     - assembly buffer far-side port, its clock and scan
+     - 50
+     - 33 um
+     - 60 um
 
-At 70% of the global router's capacity that is 172 / (2.16 x 0.7) = 114 um, so
-the gap is 120 um. The south gap has the same width and position, so the tree
-reaches the south strip straight down. The other channels carry only their own
-nets: after the state memory, its port 1 side pins and the routing memory's port
-0 side pins (18 nets, 40 um), and before each assembly buffer its far-side port
-(50 nets, 60 um). Soft blockages keep the global placer out of the gaps and
-channels. ``scripts/check_floorplan.tcl`` checks these rules on the placed
-database: outline, row order, gap width and position against the sinks'
-centroid, macro orientation by port use, the far-side drivers and their regions,
+The clock gap keeps 120 um, more than its nets need, so that the clock trunks
+can run with wide spacing and the tree's first buffers have room at its mouth,
+and so that the far-side nets could move into it. The south gap
+has the same width and position, so the tree reaches the south strip straight
+down. Soft blockages keep the global placer out of the gaps and channels.
+``scripts/check_floorplan.tcl`` checks these rules on the placed database:
+outline, row order, gap width and its position against the placed sinks'
+extent, macro orientation by port use, the far-side drivers and their regions,
 and pin sides.
 
 Static IR drop is held to 3% per rail, counting 6 mW for each 512x32 and 4 mW
