@@ -37,6 +37,10 @@ proc branch_root {iterm} {
     if {[string match *sdlclkp* $master] || [string match *mux2* $master]} {
       return [list $inst $net]
     }
+    # A tie cell holds the clock of an unused SRAM port
+    if {[$inst findITerm A] eq "NULL"} {
+      return [list port $net]
+    }
     set net [[$inst findITerm A] getNet]
   }
 }
@@ -165,7 +169,11 @@ proc balance_clock_tree {root_mux apb_mux} {
   set apb_pins {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && [[lindex [branch_root $iterm] 0] getName] eq $apb_mux} {
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set root [lindex [branch_root $iterm] 0]
+    if {$root ne "port" && [$root getName] eq $apb_mux} {
       lappend apb_pins $pin
     }
   }

@@ -129,7 +129,7 @@ write_db $(FLOW_BUILD)/selftest/macro.odb
 endef
 define damage_gap
 read_db $(CHECK_DB)
-set inst [[ord::get_db_block] findInst {g_lane\[1\].u_check_lane.u_state_memory.u_macro}]
+set inst [[ord::get_db_block] findInst {g_lane\[1\].u_check_lane.u_routing_memory.u_macro}]
 $$inst setPlacementStatus PLACED
 $$inst setLocation [expr {[[$$inst getBBox] xMin] - 80000}] [[$$inst getBBox] yMin]
 $$inst setPlacementStatus FIRM
