@@ -260,10 +260,10 @@ if {[dict exists $gaps north] && [dict exists $gaps south]} {
     }
   }
   if {[llength $sinks_x]} {
-    set middle [expr {([tcl::mathfunc::min {*}$sinks_x] + [tcl::mathfunc::max {*}$sinks_x]) / 2}]
-    set middle_x [microns [expr {($gap_west + $gap_east) / 2}]]
-    expect {abs($middle - $middle_x) <= $target_gap_reach} \
-      [format "the middle of the clock sinks' extent (x %.0f um) lies %.0f um from the clock gap" $middle [expr {abs($middle - $middle_x)}]]
+    set extent_middle [expr {([tcl::mathfunc::min {*}$sinks_x] + [tcl::mathfunc::max {*}$sinks_x]) / 2}]
+    set gap_middle [microns [expr {($gap_west + $gap_east) / 2}]]
+    expect {abs($extent_middle - $gap_middle) <= $target_gap_reach} \
+      [format "the middle of the clock sinks' extent (x %.0f um) lies %.0f um from the clock gap" $extent_middle [expr {abs($extent_middle - $gap_middle)}]]
     puts [format "clock gap %.2f to %.2f um, clock sinks from x %.0f to %.0f um" [microns $gap_west] [microns $gap_east] \
       [tcl::mathfunc::min {*}$sinks_x] [tcl::mathfunc::max {*}$sinks_x]]
   }
