@@ -109,3 +109,13 @@ clock-report-selftest:
 	  tail -n 5 $(CHECKS_DIR)/selftest/clock/report.log; \
 	  echo "FAIL the clock report did not name the delayed register $$(cat $(CHECKS_DIR)/selftest/clock/victim)"; exit 1; }
 	@echo "clock report selftest: the copy with a delayed register failed as it should"
+
+# Cells of a layout database by origin, with the synthesized count from build/synth unless given
+CELL_DB ?= build/eco/gateway_engine.odb
+CELL_REPORT ?= $(CHECKS_DIR)/cell_origins.txt
+
+.PHONY: cell-origins
+
+cell-origins:
+	CELL_DB=$(CELL_DB) CELL_REPORT=$(CELL_REPORT) $(if $(CELL_SYNTH_COUNT),CELL_SYNTH_COUNT=$(CELL_SYNTH_COUNT)) \
+	  $(if $(CELL_ECO_BASE),CELL_ECO_BASE=$(CELL_ECO_BASE)) $(OPENROAD) -no_init -threads 1 -exit scripts/cell_origins.tcl
