@@ -75,13 +75,13 @@ $(CTS_DB): $(STAMPS)/cts
 
 # Routing, judged at global route first
 $(STAMPS)/route_global: $(CTS_DB) $(SRAM_LEFS) FORCE
-	$(call stamp,$(CTS_DB) $(SRAM_LIBS) $(SRAM_LEFS) constraints/func.sdc flow/route.tcl $(BACKEND_COMMON))
+	$(call stamp,$(CTS_DB) $(SRAM_LIBS) $(SRAM_LEFS) constraints/func.sdc flow/route.tcl flow/far_nets.tcl $(BACKEND_COMMON))
 
 $(ROUTE_GLOBAL_DB): $(STAMPS)/route_global
 	$(call backend_run,$(FLOW_BUILD)/route/global.log,env ROUTE_STEP=global $(OPENROAD) -no_init -exit flow/route.tcl)
 
 $(STAMPS)/route_detail: $(ROUTE_GLOBAL_DB) FORCE
-	$(call stamp,$(ROUTE_GLOBAL_DB) flow/route.tcl $(BACKEND_COMMON))
+	$(call stamp,$(ROUTE_GLOBAL_DB) flow/route.tcl flow/far_nets.tcl $(BACKEND_COMMON))
 
 $(ROUTE_DB): $(STAMPS)/route_detail
 	$(call backend_run,$(FLOW_BUILD)/route/detail.log,env ROUTE_STEP=detail $(OPENROAD) -no_init -exit flow/route.tcl)
@@ -100,7 +100,7 @@ ECO_SETUP_DB := $(FLOW_BUILD)/eco/setup/gateway_engine.odb
 
 $(STAMPS)/eco_setup: $(FINAL_DB) $(FLOW_BUILD)/final/gateway_engine_ss_100C_1v60.spef FORCE
 	$(call stamp,$(FINAL_DB) $(FLOW_BUILD)/final/gateway_engine_ss_100C_1v60.spef constraints/func.sdc \
-	  flow/eco.tcl $(BACKEND_COMMON))
+	  flow/eco.tcl flow/far_nets.tcl $(BACKEND_COMMON))
 
 $(ECO_SETUP_DB): $(STAMPS)/eco_setup
 	$(call backend_run,$(FLOW_BUILD)/eco/setup.log,env ECO_STEP=setup $(OPENROAD) -no_init -exit flow/eco.tcl)
@@ -110,7 +110,7 @@ $(FLOW_BUILD)/eco/setup/gateway_engine_ff_n40C_1v95.spef: $(ECO_SETUP_DB) flow/f
 
 $(STAMPS)/eco_hold: $(ECO_SETUP_DB) $(FLOW_BUILD)/eco/setup/gateway_engine_ff_n40C_1v95.spef FORCE
 	$(call stamp,$(ECO_SETUP_DB) $(FLOW_BUILD)/eco/setup/gateway_engine_ff_n40C_1v95.spef constraints/func.sdc \
-	  $(FLOW_BUILD)/scan/chains.json flow/eco.tcl $(BACKEND_COMMON))
+	  $(FLOW_BUILD)/scan/chains.json flow/eco.tcl flow/far_nets.tcl $(BACKEND_COMMON))
 
 $(ECO_DB): $(STAMPS)/eco_hold
 	$(call backend_run,$(FLOW_BUILD)/eco/hold.log,env ECO_STEP=hold $(OPENROAD) -no_init -exit flow/eco.tcl)

@@ -1,6 +1,7 @@
 # ECO on the finished layout in two rounds chosen by ECO_STEP: setup at the slow corner on the
 # final database, then hold at the fast corner on the result, each from extracted parasitics
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] far_nets.tcl]
 
 set step $::env(ECO_STEP)
 set eco_dir $build_dir/eco
@@ -142,7 +143,9 @@ if {![violations]} {
   set antennas [check_antennas -report_file $target_dir/antenna.rpt]
   if {$step eq "hold" && $antennas > 0} {
     record "ECO antennas before repair: $antennas nets"
-    repair_antennas $diode_master -iterations 1 -ratio_margin 10
+    with_far_nets_open {
+      repair_antennas $diode_master -iterations 1 -ratio_margin 10
+    }
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     set antennas [check_antennas -report_file $target_dir/antenna.rpt]
   }

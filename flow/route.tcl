@@ -1,5 +1,6 @@
 # Routing in two steps chosen by ROUTE_STEP: global (with repair, antennas and decap) and detail
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] far_nets.tcl]
 
 set step $::env(ROUTE_STEP)
 set route_dir $build_dir/route
@@ -81,10 +82,24 @@ if {$step eq "global"} {
   puts $summary "Electrical violations: [electrical_counts]"
   flush $summary
 
-  # Repair is left to the stages before and after. repair_design on global-route parasitics, in
-  # incremental mode, showed no progress over 61,369 nets in 25 minutes.
   report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {cap slew fanout} \
     > $route_dir/worst_path_global.rpt
+
+  # Repair on global-route parasitics
+  # Global routes detour round crowded parts of the band where placement estimates see a straight
+  # wire (a queue-to-CRC net of 0.45 pF in run 12). In a trial on that netlist, repair here took
+  # slew misses from 523 to 42 and failing endpoints from 437 to 226 in two minutes.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 5
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  puts $summary "After repair: [design_counts]"
+  puts $summary "Setup at the slow corner after repair\n[slack_table max slow]"
+  puts $summary "Electrical violations after repair: [electrical_counts]"
+  flush $summary
 
   # Antennas are repaired after detailed routing. At global route, the first of five repair
   # rounds found 1,673 violations and was still rerouting 3,902 nets after 35 minutes.
@@ -125,14 +140,15 @@ if {$step eq "detail"} {
   detailed_route -output_drc $drc_report \
     -droute_end_iter 64 -verbose 1
 
+  write_db $route_dir/${design}_unrepaired.odb
+
   # Antennas that detailed routing left
-  # Two rounds: in the first full pass 984 nets fell to 179 in the first, and each round costs a
-  # detailed route of 30 to 40 minutes at this size. What they leave stands in the antenna report.
-  for {set round 1} {$round <= 2} {incr round} {
-    if {![check_antennas -report_file $route_dir/antenna_detail_$round.rpt]} {
-      break
+  # One round here and one at the end of the ECO: each costs an incremental detailed route, and
+  # the second round of run 09 took 40 minutes, mostly on one thread, for 107 nets.
+  if {[check_antennas -report_file $route_dir/antenna_detail_1.rpt]} {
+    with_far_nets_open {
+      repair_antennas $diode_master -iterations 1 -ratio_margin 10
     }
-    repair_antennas $diode_master -iterations 1 -ratio_margin 10
     detailed_route -output_drc $drc_report \
       -droute_end_iter 64 -verbose 1
   }
