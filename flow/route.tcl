@@ -16,6 +16,10 @@ switch $step {
     open_stage $build_dir/cts/$design.odb {slow}
     constrain_built_tree func
   }
+  repair {
+    open_stage $route_dir/${design}_global_unrepaired.odb {slow}
+    constrain_built_tree func
+  }
   detail {
     open_stage $route_dir/${design}_global.odb {slow}
     constrain_built_tree func
@@ -84,11 +88,19 @@ if {$step eq "global"} {
 
   report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {cap slew fanout} \
     > $route_dir/worst_path_global.rpt
+  close $summary
+  write_db $route_dir/${design}_global_unrepaired.odb
+}
 
-  # Repair on global-route parasitics
-  # Global routes detour round crowded parts of the band where placement estimates see a straight
-  # wire (a queue-to-CRC net of 0.45 pF in run 12). In a trial on that netlist, repair here took
-  # slew misses from 523 to 42 and failing endpoints from 437 to 226 in two minutes.
+# Repair on global-route parasitics
+# Global routes detour round crowded parts of the band where placement estimates see a straight
+# wire (a queue-to-CRC net of 0.45 pF in run 12). In a trial on that netlist, repair here took
+# slew misses from 523 to 42 and failing endpoints from 437 to 226 in two minutes. It runs in a
+# session of its own: in the session that had just routed, repair_design made no progress over
+# 61,757 nets in ten minutes.
+if {$step eq "repair"} {
+  set summary [open $route_dir/global.rpt a]
+  estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100 -max_passes 5
