@@ -472,6 +472,48 @@ Static IR drop is held to 3% per rail, counting 6 mW for each 512x32 and 4 mW
 for each 256x32 macro. met4 and met5 carry the power grid, with met5 straps
 over the SRAMs joining their met4 rings.
 
+Clock tree
+----------
+
+The clock enters at the pins over the clock gap. A clkbuf_16 at each pin drives
+the 530 um down the gap to the clock muxes (mux2_8) at its south mouth, and each
+mux drives its tree. The tree builder makes one tree for the registers without
+a gate and one for each clock gate's output, with the gates (sdlclkp_4, the
+divider gates among them) moved to the middle of their registers. Leaves are
+clusters of up to 30 sinks within 100 um, and tree wires get a clkbuf_16 every
+250 um. Branches that come early are then delayed, at their gate or at a leaf
+driver of their own, to within 0.25 ns of the latest. So a divided register
+and a gated core register each sit behind one gate, and an ungated register's
+leaf takes the balancing delay instead.
+
+The plan's budget to the farthest sink at ss, against the latest branch of run
+12 at the tree stage (placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget (ns)
+     - run 12 (ns)
+   * - input buffer, mux and root
+     - 0.6
+     - 0.88
+   * - trunk and spine to the leaf
+     - 1.8
+     - 3.31 (eight levels of the free registers' tree)
+   * - leaf gate or leaf driver
+     - 0.4
+     - 0.55
+   * - total
+     - 3.4 (with leaves 0.6)
+     - 4.74
+
+The builder's tree for the free registers is a binary H-tree of eight levels of
+about 0.33 ns each, and it zigzags (the latest branch runs west to x 775, back
+east to 1,087 and west again to 407). That, not the trunk, is where the budget
+is lost. A tree of our own with fewer, wider levels is the next step (see the
+run records).
+
 Size
 ----
 

@@ -98,11 +98,22 @@ if {![violations]} {
     }
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  # Resized and new cells stay within 10 um and two rows of where repair put them, so that the
-  # routing round stays local. Where that cannot be done the bound is dropped and said so.
-  if {[catch {detailed_placement -max_displacement {10 5.44}} message]} {
-    record "Legalization within 10 um failed ($message), so it ran without a bound"
+  # Resized and new cells stay near where repair put them, so that the routing round stays local:
+  # within 10 um across and two rows if they can, else within 40 um and eight rows, else anywhere,
+  # and the report says which. On run 09's layout the first bound left 295 of 917 cells unplaced,
+  # and unbounded legalization moved one by 156 um.
+  set legalized 0
+  foreach bound {{10 6} {40 22}} {
+    if {![catch {detailed_placement -max_displacement $bound} message]} {
+      record "Legalization within $bound um"
+      set legalized 1
+      break
+    }
+    record "Legalization within $bound um failed ($message)"
+  }
+  if {!$legalized} {
     detailed_placement
+    record "Legalization without a bound"
   }
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
