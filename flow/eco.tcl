@@ -52,10 +52,14 @@ if {![violations]} {
 
   global_route -start_incremental
   if {$step eq "setup"} {
-    # Setup is repaired by sizing alone. In run 09 a repair that also buffered moved 932 cells
-    # by up to 154 um in legalization, and the detailed route that followed did not converge.
+    # Setup is repaired by sizing alone, and by at most 60 cells. In run 09 a repair that also
+    # buffered moved 932 cells by up to 154 um in legalization, and the detailed route that
+    # followed did not converge. On the same layout, sizing alone still changed 917 cells, and
+    # the reroute of their 2,343 nets started from 60,792 markers and had not finished its
+    # second pass after 23 minutes.
     repair_design
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 5
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 \
+      -max_passes 3 -max_repairs_per_pass 20
   } else {
     repair_timing -hold -hold_margin $hold_margin
   }
