@@ -306,3 +306,12 @@ the bench cases and from the surviving mutants.
      - medium
      - Open. The sign-off gate-level runs use three random starts.
      - bench ``apb`` and ``latency`` fail from random starts 1 and 2
+   * - 21
+     - The hand-over term of the assembly buffer's ``claimed`` vector never
+       changes a close, by reasoning: the filling buffer is pending only while
+       the other one is too, and a mutant that holds ``handover`` at 1 differs
+       only outside that case. No bench check kills it, and it was not proved.
+     - low
+     - None. The design is not changed to remove a mutant.
+     - no test covers it (mutant 18 survives in the sign-off's mutant run at
+       78c4b33)
