@@ -274,7 +274,9 @@ the bench cases and from the surviving mutants.
        nothing. The mutant that drops the term therefore shows at no port.
      - low
      - None. The term is redundant and stays as written.
-     - no test can cover it (mutant 13 survives)
+     - no test can cover it (mutant 13 survived at 0272e3e; the term now
+       reads the ``claimed`` vector, and the survivors at 78c4b33 are 18, 99
+       and 108)
    * - 18
      - The free-running divider in reset only matters to flops that need an
        edge to take their reset. In silicon that is drain_read, an SRAM select.
@@ -286,7 +288,7 @@ the bench cases and from the surviving mutants.
      - None in the RTL. The sign-off mutant runs start from all ones, where the
        divided-domain resets always fall with an edge and the mutant only
        changes how many divided edges come in reset, so it survives there
-       (mutant 107).
+       (mutant 107 at 0272e3e, 108 at 78c4b33).
      - bench, every run from a zero start except ``resets`` (``make bench``)
    * - 19
      - A table write also loads the lane's read-data register when the
