@@ -36,7 +36,20 @@ record "ECO round for $step at [dict get $corner_names $corner], before: [design
 record "[expr {$step eq "setup" ? "Setup" : "Hold"}]\n[slack_table $path_delay $corner]"
 record "Electrical violations: [electrical_counts]"
 
-if {![violations]} {
+# The setup round reports only. Sizing on the routed layout has not converged here: in run 09,
+# sizing alone changed 917 cells, and the reroute of their 2,343 nets had not finished its second
+# pass after 23 minutes. In run 12, 87 cells sized for setup and 86 for slew did not legalize
+# within 40 um, and the reroute stopped at once on a pin that had lost its access (DRT-1231 on
+# an untouched register's RESET_B). The hold round also takes the antennas that the route stage
+# left.
+set antennas 0
+if {$step eq "hold"} {
+  set antennas [check_antennas -report_file $target_dir/antenna_before.rpt]
+  record "Antenna violations before the round: $antennas nets"
+}
+if {$step eq "setup"} {
+  record "Setup repair is not run on the routed layout."
+} elseif {![violations] && !$antennas} {
   record "Nothing to repair in this round."
 } else {
   # Room for new cells
@@ -51,16 +64,7 @@ if {![violations]} {
   }
 
   global_route -start_incremental
-  if {$step eq "setup"} {
-    # Setup is repaired by sizing alone, and by at most 60 cells. In run 09 a repair that also
-    # buffered moved 932 cells by up to 154 um in legalization, and the detailed route that
-    # followed did not converge. On the same layout, sizing alone still changed 917 cells, and
-    # the reroute of their 2,343 nets started from 60,792 markers and had not finished its
-    # second pass after 23 minutes.
-    repair_design
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 \
-      -max_passes 3 -max_repairs_per_pass 20
-  } else {
+  if {[violations]} {
     repair_timing -hold -hold_margin $hold_margin
   }
 
