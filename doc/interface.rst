@@ -563,6 +563,12 @@ an address not listed completes with ``apb_pslverr``. An access takes several
 Counters are 32 bits and wrap. A write to ``MEMORY_ACCESS`` with a memory value
 of 3 completes with ``apb_pslverr`` and starts nothing.
 
+A profile may be written while PDUs of that profile are in flight. Each PDU is
+then checked wholly against the old profile or wholly against the new one,
+never against a mix of the two. Which one a PDU sees depends on where it is
+in its lane when the write lands, so software that needs a clean change stops
+the PDUs of that profile first.
+
 Memory accesses
 ~~~~~~~~~~~~~~~
 

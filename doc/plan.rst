@@ -382,6 +382,16 @@ through a reset, so each lane clears them after rst_n (about 520 core cycles).
 Registers that drive SRAM pins have no asynchronous reset, so a reset never
 moves an SRAM input inside its setup window.
 
+The kit's SRAM views limit input slew to 0.04 ns, which no driver in the
+library meets at the slow corner with any wire. The flow reads copies of the
+views without that limit, and the SDC's 1.0 ns limit holds the SRAM inputs as
+it holds every other pin. Past 0.04 ns the SRAM's timing tables are
+extrapolated, so every SRAM setup and hold figure is an estimate twice over.
+To keep the slews small, the far-side write pins are driven straight from the
+``far_*`` registers placed beside them (within 10 um of each pin where a row
+has room), whose nets are kept from buffering, and the band-side pins face
+the logic that drives them.
+
 Floorplan
 ---------
 
