@@ -23,6 +23,36 @@ proc record {text} {
   puts $text
 }
 
+# Detailed routing of a round. In run 12 it stopped at once on a register pin that no ECO
+# change had touched (DRT-1231, no access point). The nets of that pin's cell then lose their
+# wires as well and the route is tried again, up to five times.
+proc eco_route {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> cell_name]} {
+      error $message
+    }
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      error "no cell $cell_name for the pin without access: $message"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    record "Routing attempt $attempt stopped on a pin of $cell_name without access (DRT-1231); its nets are rerouted too"
+  }
+  error "detailed routing stopped five times on pins without access"
+}
+
 proc violations {} {
   global path_delay corner step
   set failing [llength [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 1 -slack_max 0]]
@@ -153,8 +183,7 @@ if {$step eq "setup"} {
 
   global_route -end_incremental -congestion_report_file $target_dir/congestion.rpt
   set drc_report $target_dir/drc.rpt
-  detailed_route -output_drc $drc_report \
-    -droute_end_iter 64 -verbose 1
+  eco_route $drc_report
 
   # Antennas
   # The hold round, the last, repairs what is left with one round of diodes and an incremental
@@ -165,7 +194,7 @@ if {$step eq "setup"} {
     with_far_nets_open {
       repair_antennas $diode_master -iterations 1 -ratio_margin 10
     }
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    eco_route $drc_report
     set antennas [check_antennas -report_file $target_dir/antenna.rpt]
   }
   set markers [expr {[file exists $drc_report] ? [regexp -all -line {^violation type} [read [open $drc_report]]] : 0}]
