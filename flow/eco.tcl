@@ -70,16 +70,15 @@ record "Electrical violations: [electrical_counts]"
 # sizing alone changed 917 cells, and the reroute of their 2,343 nets had not finished its second
 # pass after 23 minutes. In run 12, 87 cells sized for setup and 86 for slew did not legalize
 # within 40 um, and the reroute stopped at once on a pin that had lost its access (DRT-1231 on
-# an untouched register's RESET_B). The hold round also takes the antennas that the route stage
-# left.
-set antennas 0
-if {$step eq "hold"} {
-  set antennas [check_antennas -report_file $target_dir/antenna_before.rpt]
-  record "Antenna violations before the round: $antennas nets"
-}
+# an untouched register's RESET_B).
+#
+# The hold round runs only when hold fails. Run 12's hold round, started for the antennas that
+# the route stage left, stopped on pins without access twice, and with the nets of those cells
+# rerouted its route ended with 110 shorts and 19 spacing markers, so the antennas stay with
+# the route stage.
 if {$step eq "setup"} {
   record "Setup repair is not run on the routed layout."
-} elseif {![violations] && !$antennas} {
+} elseif {![violations]} {
   record "Nothing to repair in this round."
 } else {
   # Room for new cells
