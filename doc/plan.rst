@@ -521,8 +521,10 @@ The plan's budget to the farthest sink at ss, against the latest branch of run
 The builder's tree for the free registers is a binary H-tree of eight levels of
 about 0.33 ns each, and it zigzags (the latest branch runs west to x 775, back
 east to 1,087 and west again to 407). That, not the trunk, is where the budget
-is lost. A tree of our own with fewer, wider levels is the next step (see the
-run records).
+is lost. On the routed layout of run 12 the clock report reads insertion up to
+5.27 ns at ss, 2.91 ns at tt and 1.90 ns at ff, with 0.73 ns of skew within
+clk_core at ss and at most 0.34 ns at any crossing pair. A tree of our own with
+fewer, wider levels and stronger leaf drivers is the next step.
 
 Size
 ----

@@ -110,8 +110,26 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - not routed
      - not routed
      - 747,989
+   * - 11
+     - run 10's netlist at b1d124e to c796451; new RTL at b1d124e
+     - placement and clock-tree trials (4 threads); the full run stopped in scan
+     - -0.217 (placed, old RTL); -0.202 (placed, new RTL)
+     -
+     -
+     - 74 (placement estimate)
+     - not routed
+     -
+   * - 12
+     - 0a1426f, routing at 90c5a33, ECO at 8384288
+     - sign-off of the ECO layout (the final layout, unchanged by the ECO)
+     - -0.394 (extracted)
+     - -11.1 (extracted)
+     - +0.010 func; -0.254 shift at ss (extracted, sign-off)
+     - 265 (global route)
+     - 4 npc.2 breaks; 182 antenna nets
+     - 770,806
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
 ``07-first-full-pass.rst``, ``08-clock-ports-west.rst``, ``09-routed-signoff.rst``,
-``10-rtl-matching.rst``.
+``10-rtl-matching.rst``, ``11-floorplan-and-tree-trials.rst``, ``12-new-floorplan-routed.rst``.

@@ -9,105 +9,124 @@ timeouts go to the safety island as 16-bit events. The block is built in
 sky130hd on an 83.3 MHz core clock, with eight SRAM macros, from SystemVerilog
 RTL through the project's own Yosys and OpenROAD scripts.
 
-![routed layout, run 09](runs/layout.png)
+![routed layout, run 12](runs/layout.png)
 
-The block is **not signed off**: run 09's sign-off ends SIGNOFF OPEN, with 24
-checks passed and rtl, antenna, slack, clocks and electrical open. See the
-status and the open items below.
+The block is **not signed off**: run 12's sign-off ends SIGNOFF FAIL, with 23
+checks passed, drc failed (four npc spacing breaks), and antenna, slack, clocks
+and electrical open. The rtl check failed only on a pending row that no longer
+covered a failure; the row is gone. See the
+targets, the status and the open items below.
 
 ## Targets and results
 
-Figures from the run and commit named in each row. Runs are recorded in
-`runs/`. Run 09 is the first to go through routing, the ECO and the whole
-sign-off (`make signoff` on an empty build folder, 11 threads).
+Figures from the run and commit named in each row; runs are recorded in
+`runs/`. Run 12 is the first full run of the revised RTL and floorplan: `make
+signoff` from an emptied build folder at 8 threads, with the front end and
+the clock tree at 0a1426f, routing at 90c5a33 and the ECO at 8384288.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| bench, every run passes | 17 of 17 items | passes | run 09 sign-off |
-| 4,096-PDU burst | at most 4,200 core cycles | 4,176 | bench `workload`, run 07 |
-| verdict latency, no contention | at most 16 core cycles | 14 | bench `latency`, aef0da2 |
-| mutants caught | 26 of 30, 14 of 20 (control) | passes (29 of 30, 18 of 20) | run 09 sign-off |
-| coverage of lines and branches | 90% | passes | run 09 sign-off |
-| bench on synthesized and final netlists | passes | passes (24 of 24) | run 09 sign-off |
-| final netlist equal to synthesized | proved | passes | run 09 sign-off |
-| final netlist matches the RTL | proved | **fails** in run 09 (old synthesis); passes on the clock-tree netlist of the fixed synthesis | runs 09, 10 |
-| crossings | every crossing listed with its structure | passes (8 of 8) with the scan_out entry ahead of the handshake | run 09 sign-off |
-| cells | about 37,000 (bar 74,000) | 45,493 synthesized, 66,438 in the final layout (taps, fill and decap aside) | run 09 |
-| core outline, 2:1 at 46% starting utilization | 2:1 | 3,400.32 x 1,700.00 um (5.78 mm2) | run 09 |
-| scan | 8 chains of nearly equal length | 8 chains, 12,100 flops traced on the ECO database | run 09 |
-| insertion delay, dividers included | at most 3.5 ns | **7.782 ns** at ss (clk_core), 7.960 ns in shift mode, on extracted parasitics | run 09 |
-| skew within each domain and at crossing pairs | at most 0.6 ns | **1.813 ns** within clk_core at ss, 1.174 ns at the clk_core to clk_half crossing | run 09 |
-| clock slew at register pins, tt | 150 ps (sign-off) | **2,021 ps** at tt, 2,956 of 12,101 pins over | run 09 sign-off |
-| setup, clk_core, ss 1.60 V 100 C | 0 | **-1.992 ns** (384 endpoints, TNS -330.5 ns); tt and ff pass | run 09 sign-off |
-| hold, every corner and mode | 0 | passes (+0.095 ns worst) | run 09 sign-off |
-| slew and capacitance | Liberty and SDC limits | **2,567 slew and 114 capacitance pins over** at ss | run 09 sign-off |
-| routing | no open, short or rule break | passes | run 09 sign-off |
-| antennas | no violation | **44 nets** | run 09 sign-off |
-| DRC | no violation | passes (npc spacing kept by the ECO) | run 09 sign-off |
-| LVS | every pin on its net | passes | run 09 sign-off |
-| static IR drop per rail | at most 3% | passes | run 09 sign-off |
+| bench, every run passes | 17 of 17 items | passes | sign-off function checks at 78c4b33 |
+| 4,096-PDU burst | at most 4,200 core cycles | 4,178 | bench `workload`, 78c4b33 |
+| verdict latency, no contention | at most 16 core cycles | 15 | bench `latency`, 6c69de4 |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (survivors 18, 99, 108, see the review table) | sign-off at 78c4b33 |
+| coverage of lines and branches | 90% | passes | sign-off at 78c4b33 |
+| bench on synthesized and final netlists | passes | passes (24 of 24) | run 12 sign-off |
+| final netlist equal to synthesized | proved | passes | run 12 sign-off |
+| final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles | run 12 sign-off |
+| crossings | every crossing listed with its structure | passes (8 of 8) | run 12 sign-off |
+| scan | 8 chains of nearly equal length | 12,898 flops traced on the ECO database; scan shift passes | run 12 |
+| insertion delay, dividers included | at most 3.5 ns | **5.268 ns** at ss (clk_core), 4.723 (clk_half), 4.832 (clk_qtr), 4.347 (pclk), 5.807 in shift mode; tt 2.914 ns and ff 1.900 ns pass | run 12, clock report on extracted parasitics |
+| skew within each domain and at crossing pairs | at most 0.6 ns | **0.732 ns** within clk_core at ss; tt 0.427 and ff 0.275 pass; every crossing pair within 0.344 ns | run 12, clock report |
+| clock slew at register pins, tt | 150 ps (sign-off) | **423 ps**, 3,231 of 12,899 pins over | run 12 sign-off |
+| routing | no open, short or rule break | passes | run 12 sign-off |
+| DRC | no violation | **4 npc.2 spacing breaks** (and2_0 beside o21ai_0 or decap_12) | run 12 sign-off |
+| LVS | every pin on its net | passes | run 12 sign-off |
+| static IR drop per rail | at most 3% | passes | run 12 sign-off |
+| power, workload at tt | | 122.8 mW, of it 67.6 mW in the SRAMs (an estimate) | run 12 sign-off |
+| cells | about 37,000 (bar 74,000) | 47,758 synthesized; 65,387 in the routed layout (taps, fill and decap aside) | run 12 |
+| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 12 |
+| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.394 ns** (80 of 26,290 endpoints, TNS -11.1 ns); tt and ff pass | run 12 sign-off |
+| hold, functional mode | 0 | passes (+0.010 ns at ff, +0.024 ns at tt on the flow's reports) | run 12 |
+| hold, shift mode | 0 | **-0.254 ns** at ss (24 endpoints), -0.085 at tt, -0.047 at ff, APB bridge to APB registers | run 12 sign-off |
+| slew and capacitance | Liberty and SDC limits | **613 slew and 14 capacitance pins over** at ss, 78 and 7 at tt, 47 and 1 at ff | run 12 sign-off |
+| antennas | no violation | **182 nets** after the route stage's round | run 12 sign-off |
 | signals on met1 to met4, power on met4 and met5 | | set in the flow, held by the floorplan check | CI |
 
 ## Status
 
 Done: the specification, plan, review table and integration notes in `doc/`;
-the two Murphi models (`make model`); the full RTL at QUEUE_DEPTH 4; the bench
-with its reference model, which meets the mutant and coverage bars;
-constraints for both modes; the whole flow from synthesis through scan,
-clock tree, routing, fill, GDS and a hold ECO to the sign-off and the
-project's own checks, which ran end to end in run 09 (about four hours at 11
-threads, 100 minutes of it in routing). CI runs the function checks with
+the two Murphi models (`make model`); the RTL, revised after the first routed
+layout (a profile stage in the check lane, the CRC's data term a stage ahead
+of its fold, far-side write stages on the state memories and assembly
+buffers, the configuration and routing memories on port 0 alone) with the
+bench cases its review asked for; constraints for both modes; the floorplan
+redesigned from the data flow (clock gap, macros turned by port use,
+far-side registers beside their pins) with its check; the flow from synthesis
+through scan, clock tree, repair on global-route parasitics, routing, fill,
+GDS and the ECO to the sign-off and the project's own checks; the hand-off
+views with their read-backs (`make views`). CI runs the function checks with
 coverage, the flow to global placement, the early sign-off and the floorplan
 check in about 10 minutes.
 
 Open, and not signed off. Each miss stands in `signoff/pending` with its
 figure.
 
-- Setup misses by 1.99 ns at the slow corner. The worst paths run from a
-  lane's configuration word through the CRC trees (11.9 ns of logic, with a
-  nor2_4 driving a 0.21 pF net), and the tree puts the launch clock 0.7 ns
-  after the capture clock there. Typical and fast corners pass. The ECO's setup
-  round only reports for now: in run 09 its repair moved 932 cells by up to
-  154 um, and the detailed route that followed did not converge in 50 minutes.
-- The clock tree misses its limits. Insertion reaches 7.8 ns at the
-  slow corner against 3.5 ns, skew within clk_core 1.8 ns against 0.6 ns,
-  and the clock slew at the registers reaches 2 ns at tt against the
-  sign-off's 150 ps, where tree nets detour round the SRAM rows
-  (which block met1 to met4). Repeaters on the trunks (run 09) took the
-  worst path's launch clock at global route from 8.95 ns (run 07) to 7.36 ns. The tree still
-  needs fewer levels and nets that keep off the SRAM pin edges.
-- 2,567 pins break the slew limit and 114 the capacitance limit at the slow
-  corner. The worst, at 5.7 ns, are on the write data of a lane's state
-  memory. The ECO's electrical repair ran with the setup round and was
-  stopped with it.
-- 44 nets break the antenna rule after the hold ECO (38 after the route
-  stage's two repair rounds).
-- The `rtl` check failed in run 09: synthesis merged the three identical
-  reset synchronizers and replaced an unreset flop with a constant next state
-  by that constant, so the check could not pair registers with the RTL. The
-  synthesis now keeps them (run 10), and the check passes on a clock-tree
-  database of the new netlist, but no layout has been built from it yet.
-- The design is larger than planned: 45,493 cells against about 37,000. The two
-  check lanes take about 10,000 cells each against 5,000 planned (three parallel
-  CRC trees per lane and the record rows).
-- One mutant survives over all modules: the both-buffers term of `drain_idle`
-  in the assembly buffer, which no input reaches with the close rules as they
-  are. Two survive in control logic: the free-running divider that runs only
-  while rst_n is low, and the read-done condition of a lane's table access,
-  which changes only a register that every read loads again.
+- The clock tree misses its limits at ss only. Insertion reaches 5.27 ns
+  against 3.5 ns (run 09: 7.78 ns), and skew within clk_core 0.73 ns against
+  0.6 ns; tt and ff pass, and every crossing pair passes. The tree builder's
+  tree for the ungated registers has eight binary levels of about 0.33 ns, and
+  the input buffer and clock mux take 0.88 ns before it. Clock slew at tt
+  reaches 423 ps at the registers against the sign-off's 150 ps, where the
+  balancing step's clkbuf_4 leaf drivers carry up to 31 registers. A tree of
+  our own with fewer, wider levels and stronger leaf drivers is next.
+- Setup misses by 0.39 ns at ss on 80 endpoints (run 09: 1.99 ns on 384),
+  from a lane's CRC state to its state write data: the revision moved the
+  last CRC fold into K. Repair on global-route parasitics took the miss at
+  global route from 2.95 ns to 0.50 ns. The ECO's setup round reports only:
+  three attempts at repair on the routed layout (run 09 twice, run 12 once)
+  ended in reroutes that did not converge or stopped in pin access, so setup
+  has to be met before routing.
+- Hold in shift mode misses by 0.25 ns at ss (24 endpoints) between the APB
+  bridge's request registers and the APB registers, which shift mode clocks
+  from two trees. The tree stage repairs shift hold on placement estimates
+  only, and the ECO has no shift round.
+- 613 pins break the slew limit and 14 the capacitance limit at ss. The worst
+  is a state-memory write pin whose far-side register also feeds a scan input
+  in the band over a net kept from buffering.
+- 182 nets break the antenna rule after the route stage's round (4,072
+  diodes). The ECO's antenna round stopped in pin access (DRT-1231) and is
+  not run.
+- DRC finds 4 npc.2 spacing breaks where an and2_0 abuts an o21ai_0 or a
+  decap_12. The ECO round that moves those cells stopped in pin access
+  (DRT-1231), so the final layout stands as routed. The padding belongs in the
+  placement stages before routing.
+- The design is larger than planned: 47,758 synthesized cells against about
+  37,000, and 65,387 in the layout. Timing-driven global placement keeps 8,994
+  buffers, the largest share of the growth (see run 12's cell table).
+- Three mutants survive (18, 99 and 108). The review table gives the reason
+  for each; none has a test that kills it.
+- From a random start, simulation does not apply the asynchronous resets of
+  registers behind clock gates, and the bench's `apb` and `latency` runs fail
+  from two of three seeds (review row 20). Silicon resets on the level.
 - The SRAM timing rests on the kit's typical-corner view alone, derated by 10%,
-  so every SRAM figure is an estimate. The four-state simulation leaves out
-  `scan_out`, which is read only in shift mode. The hand-off views (`make
-  views`) were not built in run 09.
+  so every SRAM figure is an estimate, and the hand-off timing model leaves
+  out the SDC's derates (0.38 ns optimistic at ss, see the integration notes).
+  The four-state simulation leaves out `scan_out`, which is read only in shift
+  mode.
 
 ## RTL freeze and outline
 
-We propose to freeze the RTL at commit aef0da2, the last commit that changed
-`rtl/` or `design.json`. The runs after it changed only constraints, scripts
-and documents.
+The RTL is frozen at 6c69de4, the last commit that changed `rtl/` or
+`design.json`. It holds the revision that run 09 called for, and at it the
+bench, coverage and mutants meet their bars (sign-off at 78c4b33), and the
+`equiv` and `rtl` checks pass on run 12's layout. A later RTL change names its
+reason (a report, a review finding or a failing test) in its commit message
+and in the run record.
 
-The outline that 46% starting utilization gave (562,832 um2 of cells after the
-scan swap and 2,088,656 um2 of SRAMs, at an aspect of 2:1) is:
+The outline was frozen at the first full pass (562,832 um2 of cells after the
+scan swap and 2,088,656 um2 of SRAMs, at 46% and an aspect of 2:1), and the
+flow now holds it through a fixed sizing area:
 
 | outline | width x height | area |
 |---|---|---|
@@ -133,12 +152,13 @@ Other targets:
 | `make bench-depth4` | one handle at QUEUE_DEPTH 4 |
 | `make place` | synthesis, floorplan, power grid and placement, with timing reports |
 | `make signoff` | every stage to GDS and the ECO, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, each read back (`make views-selftest` damages each and expects its read-back to fail) |
+| `make cell-origins` | where the cells of a layout came from, by stage |
 | `make model` | the Murphi models of the lane (outside CI) |
 
 Each flow stage saves its database under `build/` and is redone only when the
 content of its inputs changes. Runs use a fixed thread count (`THREADS`, 8 by
-default; run 09 used 11).
+default; run 09 used 11, run 12 used 8).
 
 ## Tools
 
