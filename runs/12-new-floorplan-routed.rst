@@ -1,10 +1,14 @@
 Run 12: revised RTL and floorplan, routed and signed off
 ========================================================
 
-``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` from an
-emptied build folder. The front end and tree ran at 0a1426f (RTL at 6c69de4,
-clock gap over the middle of the sinks' extent); routing was restarted twice
-from the tree database, at 254d71f and 90c5a33, after the changes below.
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``, with every
+stage redone from synthesis, since the RTL and the floorplan had changed. The
+front end and tree ran at 0a1426f (RTL at 6c69de4, clock gap over the middle
+of the sinks' extent); routing was restarted twice from the tree database, at
+254d71f and 90c5a33, after the changes below. Fill, extraction, the reports and
+the ECO then ran with ``make -j4 eco final THREADS=8`` (ECO at 8384288), and
+the sign-off (``signoff run -j 8 --record``) and the project's own checks ran
+side by side, by hand, rather than through the ``signoff`` target.
 
 Tree
 ----

@@ -14,15 +14,15 @@ RTL through the project's own Yosys and OpenROAD scripts.
 The block is **not signed off**: run 12's sign-off ends SIGNOFF FAIL, with 23
 checks passed, drc failed (four npc spacing breaks), and antenna, slack, clocks
 and electrical open. The rtl check failed only on a pending row that no longer
-covered a failure; the row is gone. See the
-targets, the status and the open items below.
+covered a failure; the row is gone. See the targets, the status and the open
+items below.
 
 ## Targets and results
 
 Figures from the run and commit named in each row; runs are recorded in
 `runs/`. Run 12 is the first full run of the revised RTL and floorplan: `make
-signoff` from an emptied build folder at 8 threads, with the front end and
-the clock tree at 0a1426f, routing at 90c5a33 and the ECO at 8384288.
+signoff` at 8 threads with every stage redone from synthesis, the front end
+and the clock tree at 0a1426f, routing at 90c5a33 and the ECO at 8384288.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
