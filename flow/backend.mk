@@ -75,11 +75,12 @@ $(CTS_DB): $(STAMPS)/cts
 
 # Routing, judged at global route first
 $(STAMPS)/route_global: $(CTS_DB) $(SRAM_LEFS) FORCE
-	$(call stamp,$(CTS_DB) $(SRAM_LIBS) $(SRAM_LEFS) constraints/func.sdc flow/route.tcl flow/far_nets.tcl $(BACKEND_COMMON))
+	$(call stamp,$(CTS_DB) $(SRAM_LIBS) $(SRAM_LEFS) constraints/func.sdc constraints/shift.sdc flow/route.tcl flow/far_nets.tcl $(BACKEND_COMMON))
 
 $(ROUTE_GLOBAL_DB): $(STAMPS)/route_global
 	$(call backend_run,$(FLOW_BUILD)/route/global.log,env ROUTE_STEP=global $(OPENROAD) -no_init -exit flow/route.tcl)
 	$(call backend_run,$(FLOW_BUILD)/route/repair.log,env ROUTE_STEP=repair $(OPENROAD) -no_init -exit flow/route.tcl)
+	$(call backend_run,$(FLOW_BUILD)/route/shift.log,env ROUTE_STEP=shift $(OPENROAD) -no_init -exit flow/route.tcl)
 
 $(STAMPS)/route_detail: $(ROUTE_GLOBAL_DB) FORCE
 	$(call stamp,$(ROUTE_GLOBAL_DB) flow/route.tcl flow/far_nets.tcl $(BACKEND_COMMON))

@@ -7,6 +7,9 @@
 # corners about as the tree's own buffers do (2.5 times from fast to slow).
 # The first pass aims short of the target, since it cannot take stages out again, and the later
 # passes fill up. SRAM clock pins get a stronger driver for their larger load.
+# The tree stage balances on placement estimates; the repair on global-route parasitics balances
+# again with -global_routing (balance_parasitics), adding stages to what is there.
+set balance_parasitics -placement
 set balance_tolerance 0.25
 set balance_aim 0.1
 set balance_first_aim 0.3
@@ -127,8 +130,19 @@ proc balance_clock_tree {root_mux apb_mux} {
     }
     lassign $branch kind object
     incr index
+    set leaf_driver NULL
+    if {$kind eq "leaf"} {
+      foreach iterm [$object getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_balance_*_driver* [[$iterm getInst] getName]]} {
+          set leaf_driver [$iterm getInst]
+        }
+      }
+    }
     if {$kind eq "gate"} {
       set anchor [add_stages [get_pins [$object getName]/CLK] [expr {$gap - $balance_first_aim}] $index]
+    } elseif {$leaf_driver ne "NULL"} {
+      # A leaf that an earlier balancing gave a driver takes its stages in front of it
+      set anchor [add_stages [get_pins [$leaf_driver getName]/A] [expr {$gap - $balance_first_aim}] $index]
     } else {
       # A leaf's free sinks get a driver of their own, and the stages go in front of it
       set name clock_balance_${index}_driver
@@ -139,9 +153,13 @@ proc balance_clock_tree {root_mux apb_mux} {
         set x [expr {$x + $px / [llength $pins]}]
         set y [expr {$y + $py / [llength $pins]}]
       }
-      set driver $balance_driver
+      # The driver grows with its load: run 12's clkbuf_4 drivers of up to 31 registers gave
+      # 423 ps of clock slew at tt (the sign-off's limit is 150), and in a trial on its
+      # placement clkbuf_8 drivers of 20 to 24 registers and clkbuf_4 drivers of 12 were still
+      # over it on placement estimates
+      set driver [expr {[llength $pins] > 12 ? "sky130_fd_sc_hd__clkbuf_16" : [llength $pins] > 6 ? $balance_macro_driver : $balance_driver}]
       foreach pin $pins {
-        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && $driver eq $balance_driver} {
           set driver $balance_macro_driver
         }
       }
@@ -154,7 +172,7 @@ proc balance_clock_tree {root_mux apb_mux} {
   }
 
   for {set pass 2} {$pass <= 3} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics $::balance_parasitics
     dict for {branch entry} $anchors {
       lassign $entry index anchor
       set gap [expr {$latest - [mean_arrival [dict get $branches $branch]]}]
@@ -177,7 +195,7 @@ proc balance_clock_tree {root_mux apb_mux} {
       lappend apb_pins $pin
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics $::balance_parasitics
   set apb_root [[[$block findInst $apb_mux] findITerm X] getNet]
   for {set pass 1} {$pass <= 3} {incr pass} {
     set gap [expr {$latest - [mean_arrival $apb_pins]}]
@@ -190,7 +208,7 @@ proc balance_clock_tree {root_mux apb_mux} {
           [expr {$gap - $balance_aim}] apb
       }
     }
-    estimate_parasitics -placement
+    estimate_parasitics $::balance_parasitics
   }
 
   set lowest $latest

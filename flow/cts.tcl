@@ -34,6 +34,15 @@ if {$step in {divided tree}} {
   # characterization (CTS-0065).
   delete_generated_clock [get_clocks {clk_half clk_qtr}]
 
+  # Repeaters every 400 um rather than 250. In run 12 the first two levels of the register tree
+  # had two clkbuf_16 each (0.35 ns apiece at the slow corner on wires of a few picoseconds).
+  # On run 12's placement, with the split buffer below taken out as well, the latest branch came
+  # at 4.16 ns on placement estimates with repeaters every 600 um (4.23 at 1,000, 4.56 in run
+  # 12). At global route the three spacings differed little (latest branch 5.33, 5.36 and
+  # 5.41 ns at 600, 400 and 250 um; setup after repair -0.69, -0.57 and -0.74 ns): the tree of
+  # the clock gates and SRAMs, whose nets doubled their load from placement estimates to global
+  # routes (0.30 to 0.68 pF), sets the latest branch there.
+  #
   # Root nets take no non-default rule, because repair after the tree stopped on one (ODB-0445).
   # Dummy loads are left out, since the builder finds no physical master for them (CTS-0118).
   set tree_options {
@@ -42,7 +51,7 @@ if {$step in {divided tree}} {
     -sink_clustering_enable
     -sink_clustering_size 30
     -sink_clustering_max_diameter 100
-    -distance_between_buffers 250
+    -distance_between_buffers 400
     -balance_levels
     -apply_ndr none
     -dont_use_dummy_load
@@ -164,6 +173,18 @@ switch $step {
       remove_buffers {*}$delay_buffers
     }
 
+    # The builder splits each root into a macro tree and a register tree behind a buffer that
+    # drives the register tree's first buffer alone: 0.36 ns at the slow corner in run 12, on
+    # every register's path. It comes out, and the clock mux drives both trees.
+    set split_buffers [lmap inst [$block getInsts] {
+      if {![string match clkbuf_regs_0_* [$inst getName]]} continue
+      $inst getName
+    }]
+    if {[llength $split_buffers]} {
+      remove_buffers {*}$split_buffers
+    }
+    puts "cts: [llength $split_buffers] split buffers removed ([join $split_buffers {, }])"
+
     # Trunks
     # The builder puts its root buffer at the middle of the sinks' extent, some 500 um from the
     # clock root region, and the APB tree's root lies as far. Repeaters every 400 um keep each
@@ -198,7 +219,9 @@ switch $step {
     # had just inside the limit, so repair aims 30% and 20% under it and splits long wires.
     repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 800
     set_case_analysis 0 [get_ports test_mode]
-    repair_timing -setup -repair_tns 100
+    # Setup is repaired with 0.3 ns of margin: run 12 met setup here (+0.001 ns on placement
+    # estimates) and read -1.457 ns at global route, where repair left -0.495.
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100
     puts "Setup at the slow corner after repair\n[slack_table max slow]"
     puts "Electrical violations: [electrical_counts]"
     write_db $cts_dir/${design}_setup.odb

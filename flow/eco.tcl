@@ -99,8 +99,9 @@ if {$step eq "setup"} {
 
   # npc spacing
   # The kit's DRC deck flags npc.2 where an and2_0 abuts an o21ai_0 or a decap_12 on its left
-  # (three such pairs in a trial GDS of this block). Those and2_0 cells may move, with a site
-  # of padding on their left.
+  # (three such pairs in a trial GDS of this block, four in run 12). The flow no longer uses
+  # and2_0 (settings.tcl), so this finds none unless a cell of that kind comes back; any it finds
+  # may move, with a site of padding on their left.
   set npc_neighbours {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__decap_12}
   set right_edges {}
   foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
-# Routing in two steps chosen by ROUTE_STEP: global (with repair, antennas and decap) and detail
+# Routing in steps chosen by ROUTE_STEP: global, repair (functional mode), shift (scan shift
+# hold, then decap) and detail
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] far_nets.tcl]
 
@@ -19,6 +20,10 @@ switch $step {
   repair {
     open_stage $route_dir/${design}_global_unrepaired.odb {slow}
     constrain_built_tree func
+  }
+  shift {
+    open_stage $route_dir/${design}_global_repaired.odb {slow} shift
+    constrain_built_tree shift
   }
   detail {
     open_stage $route_dir/${design}_global.odb {slow}
@@ -92,6 +97,15 @@ if {$step eq "global"} {
   write_db $route_dir/${design}_global_unrepaired.odb
 }
 
+# Closes a repair between global_route -start_incremental and its end: legalizes the changed
+# cells, reroutes their nets and estimates parasitics from the new routes
+proc end_repair {congestion_report} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+}
+
 # Repair on global-route parasitics
 # Global routes detour round crowded parts of the band where placement estimates see a straight
 # wire (a queue-to-CRC net of 0.45 pF in run 12). In a trial on that netlist, repair here took
@@ -101,16 +115,51 @@ if {$step eq "global"} {
 if {$step eq "repair"} {
   set summary [open $route_dir/global.rpt a]
   estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -max_passes 5
+  # The placement is legal already; this sets up the legalizer, without which insert_buffer
+  # stops on a division by zero (signal 8 in Opendp::pointOffMacro) in this session
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
-  global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
-  estimate_parasitics -global_routing
+  global_route -start_incremental
+
+  # The clock tree balanced again on global-route parasitics
+  # On run 12's netlist, a trial tree balanced to within 0.25 ns on placement estimates read
+  # 4.04 to 5.15 ns at global route: the gated branches, latest already, grew most, and the
+  # worst setup path (a lane's CRC state to its state write data) lost 1.1 ns to that skew.
+  # Stages go in front of the early branches again, from the global routes' wires.
+  source [file join [file dirname [info script]] balance.tcl]
+  set balance_parasitics -global_routing
+  lassign [balance_clock_tree u_clock_reset.u_core_mux.u_cell u_clock_reset.u_apb_mux.u_cell] \
+    branches delayed latest stages
+  puts $summary [format "Balanced again: %d of %d clk_core branches delayed to within %.2f ns of the latest (%.2f ns), %d delay cells" \
+    $delayed $branches $balance_tolerance $latest $stages]
+
+  repair_design
+  # Run 12's repair here ended its five passes with 101 endpoints failing (-0.493 ns)
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  end_repair $route_dir/congestion_repaired.rpt
   puts $summary "After repair: [design_counts]"
   puts $summary "Setup at the slow corner after repair\n[slack_table max slow]"
   puts $summary "Electrical violations after repair: [electrical_counts]"
+  close $summary
+  write_db $route_dir/${design}_global_repaired.odb
+}
+
+# Scan shift hold on global-route parasitics
+# In shift mode the core and APB trees clock the two ends of the bridge-to-register paths. In
+# run 12 those passed hold at the slow corner on placement estimates and missed it by 0.254 ns
+# on the final layout (and by 0.085 at tt and 0.047 at ff), as the core tree grew more than the
+# APB tree once routed. The global routes show the trees' wires, so hold is repaired here too,
+# after the balancing in the repair step (which in a trial on this netlist took shift hold at
+# the slow corner from -0.327 to +0.145 ns by itself).
+if {$step eq "shift"} {
+  set summary [open $route_dir/global.rpt a]
+  estimate_parasitics -global_routing
+  puts $summary "Shift hold at the slow corner, global-route parasitics\n[slack_table min slow]"
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  end_repair $route_dir/congestion_shift.rpt
+  puts $summary "Shift hold at the slow corner after repair\n[slack_table min slow]"
+  puts $summary "After shift repair: [design_counts]"
   flush $summary
 
   # Antennas are repaired after detailed routing. At global route, the first of five repair
@@ -155,11 +204,13 @@ if {$step eq "detail"} {
   write_db $route_dir/${design}_unrepaired.odb
 
   # Antennas that detailed routing left
-  # One round here and one at the end of the ECO: each costs an incremental detailed route, and
-  # the second round of run 09 took 40 minutes, mostly on one thread, for 107 nets.
+  # One round: each costs an incremental detailed route, and the second round of run 09 took 40
+  # minutes, mostly on one thread, for 107 nets. In run 12 a margin of 10% left 182 of 1,101
+  # nets over, most on met3 side area at 1.3 times the ratio (a few at up to 6 times on pins
+  # without a diode), so the margin is 30%.
   if {[check_antennas -report_file $route_dir/antenna_detail_1.rpt]} {
     with_far_nets_open {
-      repair_antennas $diode_master -iterations 1 -ratio_margin 10
+      repair_antennas $diode_master -iterations 1 -ratio_margin 30
     }
     detailed_route -output_drc $drc_report \
       -droute_end_iter 64 -verbose 1

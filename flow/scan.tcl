@@ -437,6 +437,34 @@ dict for {chain order} $chains {
   }
 }
 
+# A far-side register's Q net is kept short to its SRAM pin, so a scan input more than 50 um
+# away that follows it in a chain is split off onto a buffer beside the register, whose net
+# repair may then buffer. In run 12 one such net crossed to the band unbuffered (282.5 fF
+# against 102.5) and its SRAM pin saw 5.5 ns of slew at the slow corner.
+set far_scan_buffers 0
+foreach net $kept_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set here [center [$driver getInst]]
+  set scan_loads {}
+  foreach iterm [input_loads $net] {
+    if {[[$iterm getMTerm] getName] eq "SCD"
+        && [distance $here [center [$iterm getInst]]] > 50 * [$block getDbUnitsPerMicron]} {
+      lappend scan_loads [get_pins [[$iterm getInst] getName]/SCD]
+    }
+  }
+  if {![llength $scan_loads]} {
+    continue
+  }
+  lassign $here x y
+  set name far_scan_buffer_[incr far_scan_buffers]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $scan_loads -buffer_name $name \
+    -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+puts "scan: $far_scan_buffers far-side nets give their scan inputs a buffer of their own"
+
 foreach net $kept_nets {
   $net setDoNotTouch 1
 }

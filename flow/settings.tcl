@@ -19,10 +19,14 @@ set sram_lefs [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
 # so the flow reads copies without it (made by flow.mk) and the SDC sets the limit instead.
 set sram_libs [lmap master $sram_masters {string cat $build_dir/kit/${master}_TT_1p8V_25C.lib}]
 
+# and2_0 breaks npc.2 where an o21ai_0 or a decap_12 abuts it on its left (4 places in run 12's
+# GDS), and the ECO's moves of those cells stopped in pin access. Synthesis maps and2_1 instead
+# (239 cells in a trial synthesis, no other change).
 set dont_use {
   sky130_fd_sc_hd__probe_p_8
   sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # Synthesis

@@ -81,6 +81,7 @@ set added_classes [list \
   "repair_timing buffers"    {^(rebuffer\d+|clone\d+|split\d*)$}              $buffer_masters \
   "tie cells"                {_\d+$}                                          {__conb_1$} \
   "scan lock-up latch"       {^scan_lockup_latch$}                            {__dlxtn_\d+$} \
+  "far-side scan buffers"    {^far_scan_buffer_\d+$}                          $buffer_masters \
   "clock tree"               {^(clkbuf_\S+|clkload\d+)$}                      $buffer_masters \
   "clock ports and trunks"   {^((clk_core|pclk|scan_clk)_input_buffer\d*|core_clock_root_buffer\d*|\w+_trunk_\d+)$} \
                                                                               $buffer_masters \
