@@ -390,7 +390,9 @@ extrapolated, so every SRAM setup and hold figure is an estimate twice over.
 To keep the slews small, the far-side write pins are driven straight from the
 ``far_*`` registers placed beside them (within 10 um of each pin where a row
 has room), whose nets are kept from buffering, and the band-side pins face
-the logic that drives them.
+the logic that drives them. Where a scan chain runs from a far-side register to
+a flop more than 50 um away, the scan input takes a buffer of its own beside
+the register, so that the SRAM pin's net stays short.
 
 Floorplan
 ---------
@@ -488,43 +490,60 @@ Clock tree
 The clock enters at the pins over the clock gap. A clkbuf_16 at each pin drives
 the 530 um down the gap to the clock muxes (mux2_8) at its south mouth, and each
 mux drives its tree. The tree builder makes one tree for the registers without
-a gate and one for each clock gate's output, with the gates (sdlclkp_4, the
-divider gates among them) moved to the middle of their registers. Leaves are
-clusters of up to 30 sinks within 100 um, and tree wires get a clkbuf_16 every
-250 um. Branches that come early are then delayed, at their gate or at a leaf
-driver of their own, to within 0.25 ns of the latest. So a divided register
-and a gated core register each sit behind one gate, and an ungated register's
-leaf takes the balancing delay instead.
+a gate, and a second, sparse one for the clock gates and the SRAM clock pins.
+Every gate (sdlclkp_4, the divider gates among them) then drives a tree of its
+own, and is moved to the middle of its registers first. Leaves are clusters of
+up to 30 sinks within 100 um, and tree wires get a clkbuf_16 every 400 um. We
+take out the buffer that the builder puts between the mux and its register
+tree, since it drives one load and costs 0.36 ns at ss.
 
-The plan's budget to the farthest sink at ss, against the latest branch of run
-12 at the tree stage (placement estimates):
+Branches that come early are delayed, at their gate or at a leaf driver of
+their own, to within 0.25 ns of the latest. That is done twice: after the tree
+on placement estimates, and again at global route, where the gate and SRAM tree
+reads far slower than estimated. Its nets span the die between few sinks and
+about doubled their load on the global routes (0.30 to 0.68 pF on one net in a
+trial), so the gated branches, already the latest, moved up to 1.1 ns away
+from the rest. Leaf drivers are sized by their load (clkbuf_16 above 12
+registers, clkbuf_8 above 6) to hold the 150 ps clock-pin slew at tt.
+
+The plan's budget to the farthest sink at ss, against one register of run 13
+at global route (a free register in the container parser, with the 5% late
+derate):
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - budget (ns)
-     - run 12 (ns)
+     - run 13 (ns)
    * - input buffer, mux and root
      - 0.6
-     - 0.88
+     - 0.87
    * - trunk and spine to the leaf
      - 1.8
-     - 3.31 (eight levels of the free registers' tree)
-   * - leaf gate or leaf driver
+     - 2.44 (five levels of the register tree)
+   * - leaf buffer
+     -
+     - 0.36
+   * - leaf gate or leaf driver, with balancing delay
      - 0.4
-     - 0.55
+     - 1.87
    * - total
      - 3.4 (with leaves 0.6)
-     - 4.74
+     - 5.60
 
-The builder's tree for the free registers is a binary H-tree of eight levels of
-about 0.33 ns each, and it zigzags (the latest branch runs west to x 775, back
-east to 1,087 and west again to 407). That, not the trunk, is where the budget
-is lost. On the routed layout of run 12 the clock report reads insertion up to
-5.27 ns at ss, 2.91 ns at tt and 1.90 ns at ff, with 0.73 ns of skew within
-clk_core at ss and at most 0.34 ns at any crossing pair. A tree of our own with
-fewer, wider levels and stronger leaf drivers is the next step.
+The budget is lost in the depth of the builder's trees. A free register sits
+behind the port buffer, the mux, five levels of the register tree, a leaf
+buffer and a balancing driver, and a gated register behind as many stages of
+the sparse tree, the gate and two levels of the gate's own tree, each stage
+0.35 to 0.55 ns at ss. With the specification's 5% derates, that depth also
+costs setup, since a path's launch and capture share only the top of the tree.
+In run 13 the latest branch came at 4.36 ns on placement estimates and at
+5.48 ns at global route, and the balancing brought every other branch up to
+it. A tree of our own, with the gates hung at a fixed depth of a balanced
+tree of few, wide levels, is the next step. A first trial of one on run 13's
+placement (the run's record) gave 3.60 ns on placement estimates and 4.80 ns at
+global route, where its longest spokes still need repeaters.
 
 Size
 ----

@@ -128,8 +128,19 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 265 (global route)
      - 4 npc.2 breaks; 182 antenna nets
      - 770,806
+   * - 13
+     - c4a7ae1 (release run from a clean clone; antenna and ECO hold rounds
+       stopped, their input databases copied on by hand)
+     - sign-off of the final layout, without antenna diodes
+     - -0.639 (extracted)
+     - -16.5 (extracted)
+     - -0.034 func and shift at ff; shift at ss passes (extracted, sign-off)
+     - 265 (global route)
+     - DRC passes; 1,080 antenna nets (no diodes)
+     - 766,239
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
 ``07-first-full-pass.rst``, ``08-clock-ports-west.rst``, ``09-routed-signoff.rst``,
-``10-rtl-matching.rst``, ``11-floorplan-and-tree-trials.rst``, ``12-new-floorplan-routed.rst``.
+``10-rtl-matching.rst``, ``11-floorplan-and-tree-trials.rst``, ``12-new-floorplan-routed.rst``,
+``13-tree-and-balancing.rst``.

@@ -9,48 +9,49 @@ timeouts go to the safety island as 16-bit events. The block is built in
 sky130hd on an 83.3 MHz core clock, with eight SRAM macros, from SystemVerilog
 RTL through the project's own Yosys and OpenROAD scripts.
 
-![routed layout, run 12](runs/layout.png)
+![routed layout, run 13](runs/layout.png)
 
-The block is **not signed off**: run 12's sign-off ends SIGNOFF FAIL, with 23
-checks passed, drc failed (four npc spacing breaks), and antenna, slack, clocks
-and electrical open. The rtl check failed only on a pending row that no longer
-covered a failure; the row is gone. See the targets, the status and the open
-items below.
+The block is **not signed off**. Run 13, the release run of the present flow,
+ends SIGNOFF FAIL with 23 checks passed, drc failed only on its stale
+pending row (the DRC itself passes; the row is gone), and antenna, slack,
+clocks and electrical open. Its layout (above) was taken by hand from before the
+route stage's antenna round and the ECO's hold round, which had not finished.
+Release 1.0 is therefore not made (see the release note below).
 
 ## Targets and results
 
 Figures from the run and commit named in each row; runs are recorded in
-`runs/`. Run 12 is the first full run of the revised RTL and floorplan: `make
-signoff` at 8 threads with every stage redone from synthesis, the front end
-and the clock tree at 0a1426f, routing at 90c5a33 and the ECO at 8384288.
+`runs/`. Run 13 ran the flow at c4a7ae1 from a clean clone into an empty build
+folder at 8 threads (`make signoff`), with the two hand steps named above; its
+figures are from the sign-off and the project's own checks on that layout.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| bench, every run passes | 17 of 17 items | passes | sign-off function checks at 78c4b33 |
+| bench, every run passes | 17 of 17 items | passes | run 13 sign-off |
 | 4,096-PDU burst | at most 4,200 core cycles | 4,178 | bench `workload`, 78c4b33 |
 | verdict latency, no contention | at most 16 core cycles | 15 | bench `latency`, 6c69de4 |
-| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (survivors 18, 99, 108, see the review table) | sign-off at 78c4b33 |
-| coverage of lines and branches | 90% | passes | sign-off at 78c4b33 |
-| bench on synthesized and final netlists | passes | passes (24 of 24) | run 12 sign-off |
-| final netlist equal to synthesized | proved | passes | run 12 sign-off |
-| final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles | run 12 sign-off |
-| crossings | every crossing listed with its structure | passes (8 of 8) | run 12 sign-off |
-| scan | 8 chains of nearly equal length | 12,898 flops traced on the ECO database; scan shift passes | run 12 |
-| insertion delay, dividers included | at most 3.5 ns | **5.268 ns** at ss (clk_core), 4.723 (clk_half), 4.832 (clk_qtr), 4.347 (pclk), 5.807 in shift mode; tt 2.914 ns and ff 1.900 ns pass | run 12, clock report on extracted parasitics |
-| skew within each domain and at crossing pairs | at most 0.6 ns | **0.732 ns** within clk_core at ss; tt 0.427 and ff 0.275 pass; every crossing pair within 0.344 ns | run 12, clock report |
-| clock slew at register pins, tt | 150 ps (sign-off) | **423 ps**, 3,231 of 12,899 pins over | run 12 sign-off |
-| routing | no open, short or rule break | passes | run 12 sign-off |
-| DRC | no violation | **4 npc.2 spacing breaks** (and2_0 beside o21ai_0 or decap_12) | run 12 sign-off |
-| LVS | every pin on its net | passes | run 12 sign-off |
-| static IR drop per rail | at most 3% | passes | run 12 sign-off |
-| power, workload at tt | | 122.8 mW, of it 67.6 mW in the SRAMs (an estimate) | run 12 sign-off |
-| cells | about 37,000 (bar 74,000) | 47,758 synthesized; 65,387 in the routed layout (taps, fill and decap aside) | run 12 |
-| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 12 |
-| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.394 ns** (80 of 26,290 endpoints, TNS -11.1 ns); tt and ff pass | run 12 sign-off |
-| hold, functional mode | 0 | passes (+0.010 ns at ff, +0.024 ns at tt on the flow's reports) | run 12 |
-| hold, shift mode | 0 | **-0.254 ns** at ss (24 endpoints), -0.085 at tt, -0.047 at ff, APB bridge to APB registers | run 12 sign-off |
-| slew and capacitance | Liberty and SDC limits | **613 slew and 14 capacitance pins over** at ss, 78 and 7 at tt, 47 and 1 at ff | run 12 sign-off |
-| antennas | no violation | **182 nets** after the route stage's round | run 12 sign-off |
+| mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (survivors 18, 99, 108, see the review table) | run 13 sign-off |
+| coverage of lines and branches | 90% | passes | run 13 sign-off |
+| bench on synthesized and final netlists | passes | passes (24 of 24) | run 13 sign-off |
+| final netlist equal to synthesized | proved | passes | run 13 sign-off |
+| final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles | run 13 sign-off |
+| crossings | every crossing listed with its structure | passes (8 of 8) | run 13 sign-off |
+| scan | 8 chains of nearly equal length | 12,898 flops traced on the layout netlist; scan shift passes | run 13 |
+| insertion delay, dividers included | at most 3.5 ns | **5.504 ns** at ss (clk_core), 5.224 (clk_half), 5.065 (clk_qtr), 5.153 (pclk), 6.074 in shift mode; tt 2.996 ns and ff 1.947 ns pass | run 13, clock report on extracted parasitics |
+| skew within each domain and at crossing pairs | at most 0.6 ns | passes: 0.588 ns within clk_core at ss, 0.284 at tt, 0.190 at ff; every crossing pair within 0.245 ns | run 13, clock report |
+| clock slew at register pins, tt | 150 ps (sign-off) | **188 ps**, 8 of 12,899 pins over (run 12: 423 ps, 3,231 pins) | run 13 sign-off |
+| routing | no open, short or rule break | passes | run 13 sign-off |
+| DRC | no violation | passes (run 12: 4 npc.2 breaks beside and2_0, which the flow no longer uses) | run 13 sign-off |
+| LVS | every pin on its net | passes | run 13 sign-off |
+| static IR drop per rail | at most 3% | passes | run 13 sign-off |
+| power, workload at tt | | 127.5 mW (the SRAMs' share an estimate) | run 13 sign-off |
+| cells | about 37,000 (bar 74,000) | 47,758 synthesized; 62,247 in run 13's layout, which has no antenna diodes (run 12: 65,387 with 4,072), taps, fill and decap aside | run 13 |
+| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 13 sign-off |
+| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.639 ns** (48 of 26,290 endpoints, TNS -16.5 ns; run 12: -0.394 ns); tt and ff pass | run 13 sign-off |
+| hold, functional mode | 0 | **-0.034 ns** at ff (2 endpoints), -0.004 ns at tt (10), left by the stopped ECO hold round; ss passes | run 13 sign-off |
+| hold, shift mode | 0 | passes at ss (run 12: -0.254 ns); **-0.034 ns** at ff and -0.004 ns at tt on the same endpoints as in functional mode | run 13 sign-off |
+| slew and capacitance | Liberty and SDC limits | **328 slew and 5 capacitance pins over** at ss, 9 and 1 at tt, 3 and 0 at ff (run 12: 613 and 14 at ss) | run 13 sign-off |
+| antennas | no violation | **1,080 nets** in run 13's layout, taken from before its antenna round (run 12: 182 after one round) | run 13 sign-off |
 | signals on met1 to met4, power on met4 and met5 | | set in the flow, held by the floorplan check | CI |
 
 ## Status
@@ -70,40 +71,47 @@ coverage, the flow to global placement, the early sign-off and the floorplan
 check in about 10 minutes.
 
 Open, and not signed off. Each miss stands in `signoff/pending` with its
-figure.
+run 13 figure. Run 13's layout was taken, by hand, from before its antenna
+round and before its ECO hold round, neither of which finished (see its
+record), so its antenna and hold figures say nothing of those rounds.
 
-- The clock tree misses its limits at ss only. Insertion reaches 5.27 ns
-  against 3.5 ns (run 09: 7.78 ns), and skew within clk_core 0.73 ns against
-  0.6 ns; tt and ff pass, and every crossing pair passes. The tree builder's
-  tree for the ungated registers has eight binary levels of about 0.33 ns, and
-  the input buffer and clock mux take 0.88 ns before it. Clock slew at tt
-  reaches 423 ps at the registers against the sign-off's 150 ps, where the
-  balancing step's clkbuf_4 leaf drivers carry up to 31 registers. A tree of
-  our own with fewer, wider levels and stronger leaf drivers is next.
-- Setup misses by 0.39 ns at ss on 80 endpoints (run 09: 1.99 ns on 384),
-  from a lane's CRC state to its state write data: the revision moved the
-  last CRC fold into K. Repair on global-route parasitics took the miss at
-  global route from 2.95 ns to 0.50 ns. The ECO's setup round reports only:
-  three attempts at repair on the routed layout (run 09 twice, run 12 once)
-  ended in reroutes that did not converge or stopped in pin access, so setup
-  has to be met before routing.
-- Hold in shift mode misses by 0.25 ns at ss (24 endpoints) between the APB
-  bridge's request registers and the APB registers, which shift mode clocks
-  from two trees. The tree stage repairs shift hold on placement estimates
-  only, and the ECO has no shift round.
-- 613 pins break the slew limit and 14 the capacitance limit at ss. The worst
-  is a state-memory write pin whose far-side register also feeds a scan input
-  in the band over a net kept from buffering.
-- 182 nets break the antenna rule after the route stage's round (4,072
-  diodes). The ECO's antenna round stopped in pin access (DRT-1231) and is
-  not run.
-- DRC finds 4 npc.2 spacing breaks where an and2_0 abuts an o21ai_0 or a
-  decap_12. The ECO round that moves those cells stopped in pin access
-  (DRT-1231), so the final layout stands as routed. The padding belongs in the
-  placement stages before routing.
+- Clock insertion misses 3.5 ns at ss: 5.50 ns for clk_core and 6.07 ns for
+  scan_clk in run 13 (run 12: 5.27 and 5.81; run 09: 7.78). tt and ff pass.
+  Skew now passes at every corner (0.588 ns within clk_core at ss, against
+  0.732 in run 12), because the tree is balanced again at global route, where
+  the builder's sparse tree for the clock gates and SRAMs about doubles its
+  load; that balancing pushed every branch up to the latest. Clock slew at tt
+  is down to 188 ps on 8 pins (run 12: 423 ps on 3,231) with leaf drivers
+  sized by load. A first trial of a tree of our own gave 3.60 ns on placement
+  estimates and 4.80 ns at global route (run 13's record). That tree is next.
+- Setup misses by 0.64 ns at ss on 48 endpoints (run 12: 0.39 ns on 80), now
+  in the container parser's header logic, about 10.9 ns of logic and
+  clock-to-output whose launch and capture branches differ by 0.8 ns with the
+  5% derates. The ECO's setup round reports only: three attempts at repair on
+  the routed layout (run 09 twice, run 12 once) ended in reroutes that did not
+  converge or stopped in pin access, so setup has to be met before routing,
+  and a shorter tree is the way to it.
+- Hold misses by 0.034 ns at ff (2 endpoints) and 0.004 ns at tt (10), which
+  the stopped ECO hold round was repairing. Shift-mode hold at ss, 0.254 ns
+  short in run 12, now passes: the flow repairs it on global-route parasitics
+  after the second balancing.
+- 328 pins break the slew limit and 5 the capacitance limit at ss (run 12: 613
+  and 14). The far-side scan inputs now take a buffer of their own, and the
+  worst pins are far-side SRAM address pins, whose registers' nets are kept
+  from buffering and reach 129 to 138 fF against 102.5.
+- 1,080 nets break the antenna rule in run 13's layout, which has no diodes.
+  Its round put in 5,831 diodes at a 30% margin, and the reroute after them
+  was still at 71 markers after two hours. Run 12's round left 182 nets. The
+  ECO's antenna round stopped in pin access (DRT-1231) in run 12 and is not
+  run. As committed, `make signoff` will stall in the same reroute, so this
+  comes first: diodes placed at global route before detailed routing, or a
+  bounded reroute.
+- DRC passes in run 13. Run 12's four npc.2 breaks came from and2_0 cells,
+  which synthesis no longer uses.
 - The design is larger than planned: 47,758 synthesized cells against about
-  37,000, and 65,387 in the layout. Timing-driven global placement keeps 8,994
-  buffers, the largest share of the growth (see run 12's cell table).
+  37,000, and 62,247 in run 13's layout without diodes (65,387 with run 12's
+  4,072). Timing-driven global placement keeps 8,996 buffers, the largest share
+  of the growth (see the cell tables of runs 12 and 13).
 - Three mutants survive (18, 99 and 108). The review table gives the reason
   for each; none has a test that kills it.
 - From a random start, simulation does not apply the asynchronous resets of
@@ -115,12 +123,35 @@ figure.
   The four-state simulation leaves out `scan_out`, which is read only in shift
   mode.
 
+## Release 1.0
+
+Release 1.0 is not made. It is to be the commit whose `make signoff`, from a
+clean checkout into an empty build folder, gives SIGNOFF PASS and passes
+`signoff run signoff/gateway_engine.toml --release`; or, where a target stays
+missed after three well-founded attempts, the best routed run, with each miss
+and its cause listed here.
+
+Run 13 is the release run of the present flow: `make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from a clean clone of c4a7ae1 into an
+empty build folder. What it printed agrees with this page (47,758
+synthesized cells, the outline, 12,898 scan flops in eight chains). Synthesis
+to the end of global route took 20 minutes. The antenna reroute after the
+first detailed route had not converged after two hours (71 markers), so the
+run was stopped and the route stage's database from before the antenna round
+was copied in its place; the ECO's hold round, with an antenna round of its
+own to come, was stopped in the same way. `make signoff` then ran on from
+there. `make views` then built every view from run 13's database (14 files,
+8 read-backs passed; the timing model 0.32 to 0.33 ns optimistic at ss against
+the derated block, within 2 ps without derates). The release needs a run that
+goes through unaided, so 1.0 is not made, and those views are not a hand-off. The setup and clock-tree misses have had three
+attempts each (runs 09, 12 and 13).
+
 ## RTL freeze and outline
 
 The RTL is frozen at 6c69de4, the last commit that changed `rtl/` or
 `design.json`. It holds the revision that run 09 called for, and at it the
 bench, coverage and mutants meet their bars (sign-off at 78c4b33), and the
-`equiv` and `rtl` checks pass on run 12's layout. A later RTL change names its
+`equiv` and `rtl` checks pass on the layouts of runs 12 and 13. A later RTL change names its
 reason (a report, a review finding or a failing test) in its commit message
 and in the run record.
 
@@ -158,7 +189,7 @@ Other targets:
 
 Each flow stage saves its database under `build/` and is redone only when the
 content of its inputs changes. Runs use a fixed thread count (`THREADS`, 8 by
-default; run 09 used 11, run 12 used 8).
+default; run 09 used 11, runs 12 and 13 used 8).
 
 ## Tools
 
