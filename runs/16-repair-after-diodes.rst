@@ -63,11 +63,48 @@ when the work was landed. From about 23:10 the run went on at
 the lowest priority, and for ten minutes it was stopped, so that run 15
 kept its cores.
 
-Not done
---------
+After the landing
+-----------------
 
-Run 16 has no final layout, no extracted figures and no sign-off, so the
-two changes are judged at global route only. Whether the repair after the
-diodes holds after extraction (run 14's 950 slew pins came from 734 misses
-at global route) and whether the smaller leaves hold the clock slew at tt on
-the routed layout are open.
+The run went on after the work was landed, until the session ended, and its
+build folder was still on the machine in the next session, which read it.
+Its reroute after the antenna round reached 0 markers; the route stage took
+13,644 s in all (3 hours 47 minutes, beside run 15 for most of it). The
+flow's antenna check then found 23 nets. The final stage (67 s) and the
+slow-corner extraction (46 s) followed, and the ECO's setup round, which
+reports only, read the extracted layout at ss_100C_1v60 with the flow's SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, ss, before the ECO
+     - run 15
+     - run 16
+   * - setup WNS, clk_core (ns)
+     - -0.511 (TNS -12.7)
+     - -0.112 (14 endpoints, TNS -0.571)
+   * - slew / capacitance misses
+     - 961 / 1
+     - 77 / 0
+
+So the repair after the diodes holds after extraction: the slew misses fell
+from 961 to 77 and setup from -0.511 to -0.112 ns. The ECO's hold round
+repaired 19 endpoints at ff (-0.095 to +0.039 ns, 139 cells, 277 nets to
+reroute); its reroute stopped once on a pin without access (DRT-1231, on
+``g_lane[1].u_check_lane.write_valid_reg``) and was routing again when the
+session ended. Run 16 has no sign-off.
+
+What run 16's final layout shows (read in run 18):
+
+- The 77 slew misses at ss are of two kinds. SRAM address inputs driven
+  straight by the far-side write-address registers (``sdfxtp_1``), such as
+  a state memory's ``addr0[7]`` at 1.14 ns against 1.0; and nets on which the
+  antenna repair at global route put many diodes (9 on one ``buf_2`` net, 21
+  on one ``buf_4`` scan net), at 1.03 to 1.07 ns.
+- At tt, with tt extraction, 12 of 13,006 clock pins are over 150 ps, none of
+  them in the header loop (whose leaves of up to 13 hold): the clock gates'
+  ``CLK`` on builder leaves whose nets reach the balancing's delay cells and
+  diodes hundreds of microns away (310 ps on ``clknet_leaf_15_core_clock``,
+  283 fF of wire, and 216 and 209 ps on two others), and one leaf of the
+  lane 0 configuration clock whose registers spread over about 330 x 260 um
+  (up to 186 ps).
