@@ -327,3 +327,89 @@ proc balance_clock_tree {root_mux apb_mux} {
     $lowest [mean_arrival $apb_pins]]
   return [list [dict size $branches] [dict size $anchors] $latest $::balance_count]
 }
+
+# Splits clock nets whose sinks lie far from their driver. The builder's leaves for the clock
+# gates and SRAMs gather few sinks from a wide area. On run 16's routed layout, with tt
+# extraction, 12 clock pins were over the sign-off's 150 ps at tt: the CLK pins of clock gates
+# on three such leaves, which reached gates, delay cells and diodes 300 to 800 um away (209 to
+# 310 ps), and the registers of one leaf of a lane's configuration clock spread over about
+# 330 x 260 um (up to 186 ps). Sinks beyond the radius from their driver get a buffer of their
+# own, one for each group of sinks within the span of the farthest one left. It runs before
+# balancing, which then sees the added buffers in each branch's latency.
+# Trials on run 17's placement, with the tree's database routed globally and read at tt:
+# clock pins over 150 ps 13 without the split, 7 at a radius of 250 um (21 buffers) and 1 at
+# 150 um (69 buffers, 159 ps). The cost is a later latest branch on placement estimates, 4.36
+# to 4.61 ns, since the split buffers stand in front of the latest clock gates.
+set split_radius 150
+set split_span 150
+proc split_far_loads {radius span} {
+  set block [ord::get_db_block]
+  set split 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && ![string match sky130_fd_sc_hd__*buf* [[[$iterm getInst] getMaster] getName]]} {
+        # Sinks only: the tree's own buffers and the trunks' repeaters stand where the builder
+        # and buffer_trunk put them
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [iterm_location $driver] dx dy
+    set far {}
+    foreach iterm $loads {
+      lassign [iterm_location $iterm] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $radius} {
+        lappend far [list $iterm $x $y $distance]
+      }
+    }
+    set far [lsort -real -decreasing -index 3 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed sx sy
+      set members {}
+      set rest {}
+      foreach load $far {
+        lassign $load iterm x y
+        if {abs($x - $sx) + abs($y - $sy) <= $span} {
+          lappend members $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set gx [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+      set gy [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members]}]
+      set master [expr {[llength $members] > 6 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+      set pins [lmap load $members {
+        set iterm [lindex $load 0]
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+          error "split_far_loads: no single pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set pin
+      }]
+      set name clock_split_[incr split]
+      insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -net_name ${name}_net \
+        -location [list $gx $gy]
+      incr moved [llength $members]
+    }
+  }
+  puts "balance: $split buffers split $moved clock loads lying over $radius um from their drivers"
+}
+
+# The middle of a pin's shapes (an SRAM's clock pin lies at its edge, far from its middle)
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
