@@ -211,10 +211,6 @@ switch $step {
       u_container_parser.word_ready_reg
     } u_clock_reset.u_core_mux.u_cell
     estimate_parasitics -placement
-    # Far sinks behind buffers of their own. The estimate before it is needed: buffers inserted
-    # on nets that share_leaf changed since the last one stop the next estimate (EST-0104).
-    split_far_loads $split_radius $split_span
-    estimate_parasitics -placement
 
     lassign [balance_clock_tree u_clock_reset.u_core_mux.u_cell u_clock_reset.u_apb_mux.u_cell] \
       branches delayed latest stages
