@@ -65,9 +65,11 @@ record "Electrical violations: [electrical_counts]"
 # The setup round reports only. In run 09, sizing together with buffering changed 917 cells, and
 # the reroute of their 2,343 nets had not finished its second pass after 23 minutes. In run 12,
 # 173 cells sized and buffered for setup and slew did not legalize within 40 um, and the reroute
-# stopped on a pin that had lost its access (DRT-1231), which eco_route now works round. A round
-# that only sizes cells (repair_timing -setup -skip_buffering -skip_gate_cloning
-# -skip_buffer_removal) is written below but has not been tried, so it stays off.
+# stopped on a pin that had lost its access (DRT-1231), which eco_route now works round. The
+# round that only sizes cells, written below, was tried in run 18 on run 16's layout: it took
+# setup from -0.112 ns (14 endpoints) to -0.052 ns (1) with 11 cells resized and 15 pin swaps,
+# but 4 of the 11 did not legalize within 10 um, and the reroute of their 36 nets stayed at 450
+# shorts and spacing markers where the moved cells stood. So it stays off.
 set size_for_setup 0
 #
 # The hold round's margin is smaller than the flow's, since the parasitics are extracted. At the
