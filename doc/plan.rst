@@ -390,7 +390,12 @@ extrapolated, so every SRAM setup and hold figure is an estimate twice over.
 To keep the slews small, the far-side write pins are driven straight from the
 ``far_*`` registers placed beside them (within 10 um of each pin where a row
 has room), whose nets are kept from buffering, and the band-side pins face
-the logic that drives them. Where a scan chain runs from a far-side register to
+the logic that drives them. Where the nearest row with room is further off,
+the register drives a long wire that repair may not touch: on run 16's
+extracted layout 18 SRAM address inputs were over the 1.0 ns limit at ss,
+driven by ``sdfxtp_1`` registers up to 190 um from their pins. So a far-side
+register more than 60 um from its SRAM pin takes ``sdfxtp_4`` in the scan
+stage (33 registers on run 17's placement; no routed run has it yet). Where a scan chain runs from a far-side register to
 a flop more than 50 um away, the scan input takes a buffer of its own beside
 the register, so that the SRAM pin's net stays short.
 

@@ -159,18 +159,40 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 794,698 (before the ECO)
    * - 16
      - 7e516d7 (beside run 15, from run 15's scan database)
-     - detailed route, the reroute after the antenna round
+     - final layout and the ECO's setup report, after the landing; the ECO's
+       hold round when the session ended; no sign-off
+     - -0.112 (extracted, before the ECO); -0.318 at global route
+     - -0.571 (extracted, before the ECO)
+     - ECO hold round not finished (its repair: -0.095 to +0.039 at ff)
+     - 281 (global route)
+     - 0 router markers; 23 antenna nets (flow's check)
+     - 795,074 (before the ECO)
+   * - 17
+     - fb1cb35, flow of 723a448 (release run from a clean clone, one start)
+     - detailed route, the reroute after the antenna round (when recorded)
      - -0.318 at global route, after the repair after the diodes
      - -7.29 at global route
      -
      - 281 (global route)
-     -
+     - first detailed route 0 markers; 175 antenna nets
      - 793,365 (global route)
+   * - 18
+     - trials on run 16's final and run 17's placement and tree (7693de1,
+       cbb71b3)
+     - ECO sizing round; global route of two flow changes
+     - -0.052 after the sizing round (estimate, not rerouted); -0.382 at
+       global route with the far-side drivers
+     - -12.9 at global route with the far-side drivers
+     -
+     - 275 with the far-side drivers, 364 with the clock split
+     - sizing round's reroute stuck at 450 markers
+     -
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
 ``07-first-full-pass.rst``, ``08-clock-ports-west.rst``, ``09-routed-signoff.rst``,
 ``10-rtl-matching.rst``, ``11-floorplan-and-tree-trials.rst``, ``12-new-floorplan-routed.rst``,
 ``13-tree-and-balancing.rst``, ``14-antennas-and-header-loop.rst``, ``15-release-run.rst``,
-``16-repair-after-diodes.rst``. The layout picture,
+``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``.
+The layout picture,
 ``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 15).

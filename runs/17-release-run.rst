@@ -1,0 +1,43 @@
+Run 17: the release run of the flow at 723a448
+==============================================
+
+Run 17 is the release run of the flow with the three changes that runs 15 and
+16 asked for: the repair after the antenna diodes at global route and the
+header loop on leaves of up to 13 registers (7e516d7), and the route stage's
+antenna round rerouting only the nets it touches (723a448). It ran from a
+clean clone of main at fb1cb35 (later than 723a448 by records only), into an
+empty build folder, started as the first step of the session with::
+
+   make signoff THREADS=8 SIGNOFF_FLAGS=--record; make views THREADS=8
+
+and no hand step, stop or restart. From its tree stage on, the trials of run
+18 ran beside it at 2 to 4 threads (at most 14 threads on the 15 cores), and
+from the ECO on nothing else ran.
+
+Flow
+----
+
+Stage times at 8 threads: synthesis 72 s, floorplan 12 s, power grid 6 s,
+global placement 304 s, detailed placement 57 s, scan 27 s, the tree and its
+repair 327 s, global route 606 s, repair at global route 278 s, the shift
+step with the antenna rounds and decap 267 s, the repair after the diodes
+100 s.
+
+Every figure that the stages print up to detailed routing equals run 16's,
+which started from run 15's scan database with the flow of 7e516d7: the tree's
+latest branch at 4.36 ns (266 of 279 branches delayed, 498 delay cells),
+overflow 281, setup at ss -2.571 ns as routed and -0.284 ns (66 endpoints)
+after the balancing (latest branch 5.45 ns) and repair, -0.318 ns (86) after
+the antenna diodes with 948 slew and 6 capacitance misses, and -0.318 ns
+(80, TNS -7.29 ns) with 3 and 1 after the repair that follows them.
+
+Detailed route
+--------------
+
+The first detailed route went from 69,983 markers to 0 in 29 iterations, as
+in run 16, in 1 hour 58 minutes (run 16: 103 minutes). The antenna check
+found 175 nets, and the round put in 683 diodes and unrouted the 336 nets of
+the new and moved cells (723a448). The reroute started from 22,135 markers
+(8,102 after its second iteration, 264 after its eleventh).
+
+When this record was written the reroute was still running.

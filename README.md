@@ -11,20 +11,18 @@ RTL through the project's own Yosys and OpenROAD scripts.
 
 ![routed layout, run 15 (final stage, before the ECO)](runs/layout.png)
 
-The block is **not signed off**, and release 1.0 is not made. Run 14, the
-release run of the flow at 4bd28b6, reached the sign-off, and its output up to
-the drc check gave 22 checks passed and slack, electrical, antenna and clocks
-open, with hold passing everywhere. The machine was shut down before the drc
-check ended, so no verdict was kept. Run 15 repeated that run from a clean
-clone on the replacement machine and matched it figure for figure, but its
-detailed routing with the antenna round took longer than a working session
-allows, so it had not reached the sign-off when this page was written (see
-the release note).
-Three flow changes made since, from trials on run 15's databases, are on
-main: a repair after the antenna diodes at global route, the header loop on
-smaller clock leaves (7e516d7), and an antenna round after detailed routing
-that reroutes only the nets it touches (723a448). Run 16 took the first two
-into detailed routing; no run has taken them to the sign-off.
+The block is **not signed off**, and release 1.0 is not made. The latest
+sign-off output is run 14's (flow at 4bd28b6): 22 checks passed and slack,
+electrical, antenna and clocks open, with hold passing everywhere; its
+report was lost when the machine was shut down before the drc check ended.
+Run 16 (flow at 7e516d7) reached its final layout after that session's
+landing: the flow's own report on its extracted layout read setup at ss
+-0.112 ns on 14 endpoints and 77 slew misses (run 14: -0.512 ns and 950 at
+sign-off), but it has no sign-off. Run 17, the release run of the flow at
+723a448 from a clean clone, repeated run 16 figure for figure through its
+first detailed route and had not reached the sign-off when this page was
+written (see the release note). Main has one flow change since (7693de1):
+far-side SRAM drivers more than 60 um from their pins take a stronger cell.
 
 ## Targets and results
 
@@ -33,6 +31,8 @@ Figures from the run and commit named in each row; runs are recorded in
 ECO layout (flow at 4bd28b6, clean clone, 8 threads), read before the machine
 was shut down; its report was lost with the machine. "Run 13 sign-off" is the
 last kept report (flow at c4a7ae1, with two hand steps, see its record).
+"Run 16" means the flow's own reports on run 16's final layout (flow at
+7e516d7, see its record), which has no sign-off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ last kept report (flow at c4a7ae1, with two hand steps, see its record).
 | scan | 8 chains of nearly equal length | 12,898 flops traced on the layout netlist; scan shift passes | run 14 own checks |
 | insertion delay, dividers included | at most 3.5 ns | **5.404 ns** at ss (clk_core), 5.033 (clk_half), 4.796 (clk_qtr), 5.140 (pclk), 5.867 (scan_clk, shift mode); tt and ff pass (tt clk_core 2.996 ns) | run 14, clock report on extracted parasitics |
 | skew within each domain and at crossing pairs | at most 0.6 ns | **0.742 ns** within clk_core at ss (4.662 to 5.404 ns; run 13: 0.588); tt 0.442 and ff pass; every crossing pair passes | run 14, clock report |
-| clock slew at register pins, tt | 150 ps (sign-off) | **186 ps**, 33 pins over, all under the header loop's two leaf buffers (run 13: 188 ps, 8 pins) | run 14 sign-off |
+| clock slew at register pins, tt | 150 ps (sign-off) | **186 ps**, 33 pins over, all under the header loop's two leaf buffers (run 13: 188 ps, 8 pins); run 16's final layout at tt: 12 clock pins over, up to 310 ps, none of the header loop's (own measure, not the sign-off's) | run 14 sign-off; run 16 (7e516d7), run 18 |
 | routing | no open, short or rule break | passes | run 14 sign-off |
 | DRC | no violation | passes in run 13; not finished in run 14 | run 13 sign-off |
 | LVS | every pin on its net | passes | run 14 sign-off |
@@ -56,10 +56,10 @@ last kept report (flow at c4a7ae1, with two hand steps, see its record).
 | power, workload at tt | | 127.5 mW (the SRAMs' share an estimate) | run 13 sign-off |
 | cells | about 37,000 (bar 74,000) | 47,758 synthesized; 72,574 in run 14's final layout, 9,932 antenna diodes among them before the ECO (run 13: 62,247 without diodes), taps, fill and decap aside | run 14 |
 | core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 14 sign-off |
-| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.512 ns** (59 of 26,290 endpoints, TNS -13.0 ns; run 13: -0.639), none in the header loop; tt and ff pass | run 14 sign-off |
+| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.512 ns** (59 of 26,290 endpoints, TNS -13.0 ns; run 13: -0.639), none in the header loop; tt and ff pass. Run 16's final layout: -0.112 ns, 14 endpoints, in the flow's ECO report on extracted parasitics | run 14 sign-off; run 16 (7e516d7) |
 | hold, functional and shift modes | 0 | passes at ss, tt and ff (run 13: -0.034 ns at ff) | run 14 sign-off |
-| slew and capacitance | Liberty and SDC limits | **950 slew pins** at ss, most of them antenna diode inputs (worst 1.407 ns against 1.0), and **1 capacitance pin** (a state memory's `dout1[19]`, 33.6 fF against 27.56 at ss and tt); run 13: 328 and 5 | run 14 sign-off |
-| antennas | no violation | **3 nets** (run 13: 1,080 without diodes) | run 14 sign-off |
+| slew and capacitance | Liberty and SDC limits | **950 slew pins** at ss, most of them antenna diode inputs (worst 1.407 ns against 1.0), and **1 capacitance pin** (a state memory's `dout1[19]`, 33.6 fF against 27.56 at ss and tt); run 13: 328 and 5. Run 16's final layout: 77 slew pins and no capacitance pin in the flow's ECO report | run 14 sign-off; run 16 (7e516d7) |
+| antennas | no violation | **3 nets** (run 13: 1,080 without diodes); run 16's route stage left 23 nets to the ECO (flow's check) | run 14 sign-off; run 16 |
 | signals on met1 to met4, power on met4 and met5 | | set in the flow, held by the floorplan check | CI |
 
 ## Status
@@ -82,16 +82,16 @@ check in about 10 minutes.
 Open, and not signed off. Each miss stands in `signoff/pending` with its
 latest sign-off figure (run 14's output where it has one).
 
-- Setup misses at ss by 0.512 ns on 59 endpoints (run 14; run 13: 0.639 ns).
-  The container parser's header loop, the worst path of runs 12 and 13, now
-  has its 51 registers behind one clock driver and no longer fails. The worst
-  paths are a lane's CRC term registers (`c_beat` to `u_lane_crc.term32`).
-  Setup read -0.298 ns at global route after repair, and the antenna diodes
-  put in after that repair cost the other 0.21 ns (a trial beside run 15).
-  The ECO's setup round reports only: three attempts at repair on the routed
-  layout (run 09 twice, run 12 once) ended in reroutes that did not converge
-  or stopped in pin access, and the sizing-only round that is written has not
-  been tried.
+- Setup misses at ss by 0.512 ns on 59 endpoints at run 14's sign-off (run
+  13: 0.639 ns), on a lane's CRC term registers (`c_beat` and the payload
+  queue's `beat_data` to `u_lane_crc.term*`). The flow since 7e516d7 repairs
+  after the antenna diodes, which had cost 0.21 ns, and run 16's final layout
+  read -0.112 ns on 14 endpoints in the flow's report on extracted
+  parasitics (not a sign-off figure). The ECO's setup round reports only:
+  four attempts at repair on the routed layout (run 09 twice, run 12, and
+  the sizing-only round on run 16's layout in run 18, which reached
+  -0.052 ns but whose reroute stayed at 450 markers) did not give a routed
+  result.
 - Clock insertion misses 3.5 ns at ss: 5.40 ns for clk_core and 5.87 ns for
   scan_clk in run 14 (run 13: 5.50 and 6.07; run 09: 7.78). tt and ff pass.
   The builder's tree for the clock gates and SRAMs about doubles its load at
@@ -103,25 +103,33 @@ latest sign-off figure (run 14's output where it has one).
 - Skew within clk_core at ss is 0.742 ns in run 14 (4.662 to 5.404 ns), over
   the 0.6 ns limit; run 13 passed at 0.588 ns. tt, ff and every crossing pair
   pass.
-- Clock slew at tt is 186 ps on 33 pins in run 14, all under the header
-  loop's two leaf buffers of up to 26 registers. The flow since 7e516d7 splits
-  the loop onto leaves of up to 13 (run 16).
-- Slew: 950 pins over at ss in run 14, most of them antenna diode inputs. The
-  diodes go in at global route after the repair there, and on run 15's
-  global routes they put 734 pins over the 1.0 ns limit, which no step looked
-  at. The flow since 7e516d7 repairs slew and capacitance once more after the
-  diodes (5 and 0 misses left in a trial; run 16). One capacitance pin is
-  over, a state memory's `dout1[19]`, whose net crosses to the band.
-- Antennas: 3 nets in run 14, after 9,250 diodes at global route, 682 after
-  detailed routing and the ECO's round.
-- The route stage takes longer than a session: in run 14 the first detailed
-  route took 75 minutes and the reroute after its antenna round 71; in run 15,
-  on the replacement machine beside run 16, they took 106 and about 135
-  minutes. With the ECO and the sign-off, a release run from an empty build
-  folder then needs about seven hours. Since 723a448 the antenna round
-  unroutes only the nets of the new and moved cells, as the ECO does, which
-  took the reroute to 40 minutes in a trial on run 15's layout; no full run
-  has had it yet.
+- Clock slew at tt is 186 ps on 33 pins at run 14's sign-off, all under the
+  header loop's leaf buffers of up to 26 registers. With leaves of up to 13
+  (7e516d7), run 16's final layout, extracted at tt, had none of the loop's
+  pins over 150 ps but 12 others: the clock pins of five clock gates on
+  builder leaves that reach sinks 300 to 800 um away (up to 310 ps), and one
+  leaf of lane 0's configuration clock (up to 186 ps). Buffering the far
+  sinks before balancing took them to 1 at global route in a trial, but made
+  setup after repair there 0.36 ns worse (-0.905 against -0.544 ns without
+  it) and broke the route stage on congestion, so it is not in the flow
+  (run 18).
+- Slew: 950 pins over at ss at run 14's sign-off, most of them antenna diode
+  inputs. Run 16's final layout, with the repair after the diodes, had 77 in
+  the flow's report: 18 SRAM address inputs driven by far-side registers
+  (`sdfxtp_1`) up to 190 um from their pins, whose nets are kept from
+  repair, and 59 diode inputs on nets with 9 to 21 diodes, at 1.03 to
+  1.07 ns. Since 7693de1 the scan stage gives far-side registers more than
+  60 um from their pins `sdfxtp_4` (33 registers; no routed run yet). One
+  capacitance pin is over at run 14's sign-off, a state memory's
+  `dout1[19]`; run 16's report had none.
+- Antennas: 3 nets at run 14's sign-off, after 9,250 diodes at global route,
+  682 after detailed routing and the ECO's round. The route stage of run 16
+  left 23 to the ECO.
+- The route stage takes most of a session. In run 17 the first detailed route
+  took 1 hour 58 minutes (run 16: 103 minutes; run 18's trials ran beside
+  it) and the reroute after the antenna round, although it unroutes only the
+  336 nets of the new and moved cells (723a448), started from 22,135 markers
+  and was still running at 264 markers after an hour.
 - DRC passes in run 13; run 14's check did not finish.
 - The design is larger than planned: 47,758 synthesized cells against about
   37,000, and 72,574 in run 14's layout with 9,932 diodes. Timing-driven
@@ -146,26 +154,23 @@ clean checkout into an empty build folder, gives SIGNOFF PASS and passes
 missed after three well-founded attempts, the best routed run, with each miss
 and its cause listed here.
 
-Run 15 is the release run of the flow at 4bd28b6: `make signoff THREADS=8
+Run 17 is the release run of the flow at 723a448: `make signoff THREADS=8
 SIGNOFF_FLAGS=--record`, then `make views THREADS=8`, from a clean clone of
-7814781 into an empty build folder, started once at the beginning of a
-session with no hand step. Every figure it printed up to detailed routing
-equals run 14's (47,758 synthesized cells, the tree's latest branch at
-4.36 ns, overflow 276, setup -0.298 ns after repair at global route, 1,151
-antenna nets to 15), and so agrees with this page. Its route stage
-took 4 hours 5 minutes (run 14's: 2 hours 26), and when this page was
-written, about 5 hours 15 minutes after its start, it was in the ECO's hold
-round, whose repair had matched run 14's (39 endpoints at -0.071 ns to
-+0.015 ns, 116 cells, 26 antenna nets to repair), with the sign-off, own
-checks and views to come. It ends there, with the session.
-Run 14 (three starts, each after a committed fix) reached the sign-off but
-lost its report with the machine, and run 13 (c4a7ae1) reached it only after
-two hand steps, so no run is a hand-off yet, and the views that `make views`
-builds are not one either. The setup and clock-tree misses have had three or
-more attempts each (runs 09, 12, 13 and 14). Before the release can go on
-from the best routed database, a release run has to fit in a session. That is
-the reason for 723a448, which makes the route stage's antenna round cost a
-reroute of the touched nets only.
+fb1cb35 into an empty build folder, started as the first step of a session
+with no hand step. Every figure it printed up to and through its first
+detailed route equals run 16's (the tree's latest branch at 4.36 ns,
+overflow 281, setup -0.318 ns with 3 slew and 1 capacitance misses after
+the repair after the diodes, 69,983 markers to 0 in 29 iterations, 175
+antenna nets and 683 diodes), and so agrees with this page. When this was
+written it was rerouting after the antenna round.
+Runs 15 and 17 are the second and third release runs that a session did not
+see to their end (run 14, started three times, reached the sign-off but lost
+its report with the machine), so no run is a hand-off yet, and the views that
+`make views` builds are not one either. The setup and clock-tree misses have
+had three or more attempts each (runs 09, 12, 13, 14 and 18). Before the
+release can go on from the best routed database, a release run has to reach
+its sign-off within a session: started as the session's first step, with
+nothing beside it, at the stage times of run 17.
 
 ## RTL freeze and outline
 
