@@ -101,6 +101,31 @@ diodes (9 on one ``buf_2`` net, 21 on one ``buf_4`` scan net), 1.03 to
 1.07 ns after extraction, which the repair after the diodes at global route
 had held under its 20% margin on estimated wires. That stays open.
 
+Slew on global routes and after extraction
+------------------------------------------
+
+Run 17's layout equals run 16's through global route, so run 16's extracted
+slews can be set beside run 17's global-route estimates pin by pin. For the
+pins over the limit on run 16's extracted layout, the estimates at the end
+of run 17's global-route stage were 0.76 to 0.79 ns on the diode nets
+(1.02 to 1.07 ns extracted, a ratio of 1.30 to 1.35) and 0.81 to 0.99 ns on
+the SRAM address pins (1.01 to 1.14 ns). The repair at global route aims
+20% under the 1.0 ns limit, so nets just under 0.8 ns there pass it and
+break the limit once extracted; a few diode nets (9 diodes on one ``buf_2``
+net) also had diodes added by the route stage's antenna round, which no
+repair follows.
+
+A margin of 30% in both repairs at global route was tried from run 17's
+global routes. At 20% the incremental route after repair went through; at
+30% it stopped on congestion (GRT-0232), as with the clock split, and went
+through with ``-allow_congestion``. With both: 1,806 slew misses found and
+1,573 cells resized in the repair (run 17: 723 and 630), setup -0.331 ns
+after repair (-0.284), 52 slew misses after the diodes (948), and -0.381 ns
+(83 endpoints, TNS -13.3) with 3 slew and 0 capacitance misses at the end of
+the stage (-0.318 ns, 80, 3 and 1). It costs 0.063 ns of setup at global
+route for a gain that only extraction shows, so it is not in the flow; it
+is the next step for the diode nets once setup has room.
+
 The changes at global route
 ---------------------------
 
