@@ -10,9 +10,9 @@ empty build folder, started as the first step of the session with::
 
    make signoff THREADS=8 SIGNOFF_FLAGS=--record; make views THREADS=8
 
-and no hand step, stop or restart. From its tree stage on, the trials of run
-18 ran beside it at 2 to 4 threads (at most 14 threads on the 15 cores), and
-from the ECO on nothing else ran.
+and no hand step, stop or restart. From its start until 07:00, the trials of
+run 18 ran beside it at 2 to 4 threads (at most 14 threads on the 15 cores),
+and a local CI run at 4 threads for about 16 minutes.
 
 Flow
 ----
@@ -40,4 +40,17 @@ found 175 nets, and the round put in 683 diodes and unrouted the 336 nets of
 the new and moved cells (723a448). The reroute started from 22,135 markers
 (8,102 after its second iteration, 264 after its eleventh).
 
-When this record was written the reroute was still running.
+When the work was landed, about 5 hours after the run's start, the reroute
+had run 23 iterations in about 2 hours 20 minutes and stood at 38 markers
+(72 after its 20th iteration); the route stage had then taken about 4 hours
+30 minutes. The run ends there, with the session: no final layout, ECO,
+sign-off, own checks or views.
+
+The trial of 723a448 on run 15's layout (run 16's record) had unrouted 46
+nets for 228 diodes, and its reroute went from 3,485 markers to 0 in about
+30 minutes. Here the round unrouted 336 nets for 683 diodes, and the reroute
+started from 22,135 markers: the cost follows the number of unrouted nets,
+and the route stage's antenna round still takes longer than the first
+detailed route's last twenty iterations. Run 18's trials held 2 to 4 of the
+cores until 07:00, which slowed the first detailed
+route (1 hour 58 minutes against run 16's 103 minutes).

@@ -195,4 +195,4 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``13-tree-and-balancing.rst``, ``14-antennas-and-header-loop.rst``, ``15-release-run.rst``,
 ``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``.
 The layout picture,
-``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 15).
+``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 16).

@@ -9,7 +9,7 @@ timeouts go to the safety island as 16-bit events. The block is built in
 sky130hd on an 83.3 MHz core clock, with eight SRAM macros, from SystemVerilog
 RTL through the project's own Yosys and OpenROAD scripts.
 
-![routed layout, run 15 (final stage, before the ECO)](runs/layout.png)
+![routed layout, run 16 (final stage, before the ECO; flow at 7e516d7)](runs/layout.png)
 
 The block is **not signed off**, and release 1.0 is not made. The latest
 sign-off output is run 14's (flow at 4bd28b6): 22 checks passed and slack,
@@ -128,8 +128,10 @@ latest sign-off figure (run 14's output where it has one).
 - The route stage takes most of a session. In run 17 the first detailed route
   took 1 hour 58 minutes (run 16: 103 minutes; run 18's trials ran beside
   it) and the reroute after the antenna round, although it unroutes only the
-  336 nets of the new and moved cells (723a448), started from 22,135 markers
-  and was still running at 264 markers after an hour.
+  336 nets of the new and moved cells (723a448), had run 23 iterations in
+  about 2 hours 20 minutes, from 22,135 markers to 38, when the work was
+  landed. So run 17 did not reach its sign-off within
+  the session either.
 - DRC passes in run 13; run 14's check did not finish.
 - The design is larger than planned: 47,758 synthesized cells against about
   37,000, and 72,574 in run 14's layout with 9,932 diodes. Timing-driven
@@ -161,16 +163,21 @@ with no hand step. Every figure it printed up to and through its first
 detailed route equals run 16's (the tree's latest branch at 4.36 ns,
 overflow 281, setup -0.318 ns with 3 slew and 1 capacitance misses after
 the repair after the diodes, 69,983 markers to 0 in 29 iterations, 175
-antenna nets and 683 diodes), and so agrees with this page. When this was
-written it was rerouting after the antenna round.
-Runs 15 and 17 are the second and third release runs that a session did not
-see to their end (run 14, started three times, reached the sign-off but lost
-its report with the machine), so no run is a hand-off yet, and the views that
+antenna nets and 683 diodes), and so agrees with this page. Its first
+detailed route took 1 hour 58 minutes, and the reroute after the antenna
+round had run 23 iterations, from 22,135 markers to 38, when the work was
+landed about 5 hours 30 minutes into it; it ends there, with the session,
+without its ECO, sign-off, own checks or views.
+Runs 15 and 17 are release runs that their sessions did not see to their
+end, and run 14, started three times, reached the sign-off but lost its
+report with the machine, so no run is a hand-off yet, and the views that
 `make views` builds are not one either. The setup and clock-tree misses have
 had three or more attempts each (runs 09, 12, 13, 14 and 18). Before the
 release can go on from the best routed database, a release run has to reach
-its sign-off within a session: started as the session's first step, with
-nothing beside it, at the stage times of run 17.
+its sign-off within a session, and at run 17's stage times (the first
+detailed route about 100 minutes on its own, the reroute after the antenna
+round over 2 hours 20 minutes) it does not: the route stage's antenna round
+has to get cheaper first.
 
 ## RTL freeze and outline
 
@@ -215,7 +222,7 @@ Other targets:
 
 Each flow stage saves its database under `build/` and is redone only when the
 content of its inputs changes. Runs use a fixed thread count (`THREADS`, 8 by
-default; run 09 used 11, runs 12 to 16 used 8).
+default; run 09 used 11, runs 12 to 17 used 8, and run 18's trials 2 to 4).
 
 ## Tools
 
