@@ -117,8 +117,10 @@ latest sign-off figure (run 14's output where it has one).
   inputs. Run 16's final layout, with the repair after the diodes, had 77 in
   the flow's report: 18 SRAM address inputs driven by far-side registers
   (`sdfxtp_1`) up to 190 um from their pins, whose nets are kept from
-  repair, and 59 diode inputs on nets with 9 to 21 diodes, at 1.03 to
-  1.07 ns. Since 7693de1 the scan stage gives far-side registers more than
+  repair, and 59 diode inputs on nets with 9 to 21 diodes, at 1.02 to
+  1.07 ns, which read 0.76 to 0.79 ns on the global routes, inside the
+  repair's 20% margin; a 30% margin cost 0.063 ns of setup at global route
+  in a trial and is not in the flow (run 18). Since 7693de1 the scan stage gives far-side registers more than
   60 um from their pins `sdfxtp_4` (33 registers; no routed run yet). One
   capacitance pin is over at run 14's sign-off, a state memory's
   `dout1[19]`; run 16's report had none.
@@ -130,8 +132,7 @@ latest sign-off figure (run 14's output where it has one).
   it) and the reroute after the antenna round, although it unroutes only the
   336 nets of the new and moved cells (723a448), had run 23 iterations in
   about 2 hours 20 minutes, from 22,135 markers to 38, when the work was
-  landed. So run 17 did not reach its sign-off within
-  the session either.
+  landed. So run 17 did not reach its sign-off within the session either.
 - DRC passes in run 13; run 14's check did not finish.
 - The design is larger than planned: 47,758 synthesized cells against about
   37,000, and 72,574 in run 14's layout with 9,932 diodes. Timing-driven
