@@ -100,7 +100,7 @@ What run 16's final layout shows (read in run 18):
   straight by the far-side write-address registers (``sdfxtp_1``), such as
   a state memory's ``addr0[7]`` at 1.14 ns against 1.0; and nets on which the
   antenna repair at global route put many diodes (9 on one ``buf_2`` net, 21
-  on one ``buf_4`` scan net), at 1.03 to 1.07 ns.
+  on one ``buf_4`` scan net), at 1.02 to 1.07 ns.
 - At tt, with tt extraction, 12 of 13,006 clock pins are over 150 ps, none of
   them in the header loop (whose leaves of up to 13 hold): the clock gates'
   ``CLK`` on builder leaves whose nets reach the balancing's delay cells and

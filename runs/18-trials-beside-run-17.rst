@@ -96,10 +96,11 @@ by far-side registers (``sdfxtp_1``) that stood up to 190 um from their pins
 (49 fF of wire, 1.14 ns against 1.0). Those nets are kept from repair, so
 the scan stage now gives every far-side register more than 60 um from its
 SRAM pin the ``sdfxtp_4`` drive (7693de1): 33 registers on run 17's
-placement. The other 59 misses were antenna diode inputs on nets with many
-diodes (9 on one ``buf_2`` net, 21 on one ``buf_4`` scan net), 1.03 to
-1.07 ns after extraction, which the repair after the diodes at global route
-had held under its 20% margin on estimated wires. That stays open.
+placement. The other 59 misses were 55 antenna diode inputs on nets with
+many diodes (9 on one ``buf_2`` net, 21 on one ``buf_4`` scan net) and 4
+cell pins, at 1.02 to 1.07 ns after extraction; the repair after the diodes
+at global route had held them under its 20% margin on estimated wires. That
+stays open.
 
 Slew on global routes and after extraction
 ------------------------------------------

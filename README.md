@@ -117,8 +117,8 @@ latest sign-off figure (run 14's output where it has one).
   inputs. Run 16's final layout, with the repair after the diodes, had 77 in
   the flow's report: 18 SRAM address inputs driven by far-side registers
   (`sdfxtp_1`) up to 190 um from their pins, whose nets are kept from
-  repair, and 59 diode inputs on nets with 9 to 21 diodes, at 1.02 to
-  1.07 ns, which read 0.76 to 0.79 ns on the global routes, inside the
+  repair, and 59 others, 55 of them inputs of antenna diodes on nets with
+  up to 21 diodes, at 1.02 to 1.07 ns; those read 0.76 to 0.79 ns on the global routes, inside the
   repair's 20% margin; a 30% margin cost 0.063 ns of setup at global route
   in a trial and is not in the flow (run 18). Since 7693de1 the scan stage gives far-side registers more than
   60 um from their pins `sdfxtp_4` (33 registers; no routed run yet). One
