@@ -99,8 +99,10 @@ What run 16's final layout shows (read in run 18):
 - The 77 slew misses at ss are of two kinds. SRAM address inputs driven
   straight by the far-side write-address registers (``sdfxtp_1``), such as
   a state memory's ``addr0[7]`` at 1.14 ns against 1.0; and nets on which the
-  antenna repair at global route put many diodes (9 on one ``buf_2`` net, 21
-  on one ``buf_4`` scan net), at 1.02 to 1.07 ns.
+  antenna repairs put many diodes (9 on one ``buf_2`` net, 21 on one
+  ``buf_4`` scan net), at 1.02 to 1.07 ns. Of the 55 diode inputs, 35 are
+  diodes from global route and 20 came with the route stage's antenna round
+  after detailed routing, which no repair follows.
 - At tt, with tt extraction, 12 of 13,006 clock pins are over 150 ps, none of
   them in the header loop (whose leaves of up to 13 hold): the clock gates'
   ``CLK`` on builder leaves whose nets reach the balancing's delay cells and

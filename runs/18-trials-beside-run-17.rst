@@ -98,17 +98,19 @@ the scan stage now gives every far-side register more than 60 um from its
 SRAM pin the ``sdfxtp_4`` drive (7693de1): 33 registers on run 17's
 placement. The other 59 misses were 55 antenna diode inputs on nets with
 many diodes (9 on one ``buf_2`` net, 21 on one ``buf_4`` scan net) and 4
-cell pins, at 1.02 to 1.07 ns after extraction; the repair after the diodes
-at global route had held them under its 20% margin on estimated wires. That
-stays open.
+cell pins, at 1.02 to 1.07 ns after extraction. 35 of the diodes are from
+global route, where the repair after the diodes had held their nets under
+its 20% margin on estimated wires; 20 came with the route stage's antenna
+round after detailed routing, which no repair follows. That stays open.
 
 Slew on global routes and after extraction
 ------------------------------------------
 
 Run 17's layout equals run 16's through global route, so run 16's extracted
 slews can be set beside run 17's global-route estimates pin by pin. For the
-pins over the limit on run 16's extracted layout, the estimates at the end
-of run 17's global-route stage were 0.76 to 0.79 ns on the diode nets
+pins over the limit on run 16's extracted layout that existed at global
+route, the estimates at the end of run 17's global-route stage were 0.76 to
+0.79 ns on the diode nets
 (1.02 to 1.07 ns extracted, a ratio of 1.30 to 1.35) and 0.81 to 0.99 ns on
 the SRAM address pins (1.01 to 1.14 ns). The repair at global route aims
 20% under the 1.0 ns limit, so nets just under 0.8 ns there pass it and

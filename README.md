@@ -118,10 +118,13 @@ latest sign-off figure (run 14's output where it has one).
   the flow's report: 18 SRAM address inputs driven by far-side registers
   (`sdfxtp_1`) up to 190 um from their pins, whose nets are kept from
   repair, and 59 others, 55 of them inputs of antenna diodes on nets with
-  up to 21 diodes, at 1.02 to 1.07 ns; those read 0.76 to 0.79 ns on the global routes, inside the
-  repair's 20% margin; a 30% margin cost 0.063 ns of setup at global route
-  in a trial and is not in the flow (run 18). Since 7693de1 the scan stage gives far-side registers more than
-  60 um from their pins `sdfxtp_4` (33 registers; no routed run yet). One
+  up to 21 diodes, at 1.02 to 1.07 ns. The 35 of those diodes that stood at
+  global route read 0.76 to 0.79 ns there, inside the repair's 20% margin,
+  and 20 came with the antenna round after detailed routing, which no
+  repair follows; a 30% margin cost 0.063 ns of setup at global route in a
+  trial and is not in the flow (run 18). Since 7693de1 the scan stage gives
+  far-side registers more than 60 um from their pins `sdfxtp_4` (33
+  registers; no routed run yet). One
   capacitance pin is over at run 14's sign-off, a state memory's
   `dout1[19]`; run 16's report had none.
 - Antennas: 3 nets at run 14's sign-off, after 9,250 diodes at global route,
