@@ -40,10 +40,10 @@ found 175 nets, and the round put in 683 diodes and unrouted the 336 nets of
 the new and moved cells (723a448). The reroute started from 22,135 markers
 (8,102 after its second iteration, 264 after its eleventh).
 
-When the work was landed, about 5 hours after the run's start, the reroute
-had run 23 iterations in about 2 hours 20 minutes and stood at 38 markers
-(72 after its 20th iteration); the route stage had then taken about 4 hours
-30 minutes. The run ends there, with the session: no final layout, ECO,
+When the work was landed, about 5 hours 25 minutes after the run's start,
+the reroute had run 25 iterations in about 2 hours 40 minutes and stood at
+38 markers (72 after its 20th iteration, 38 from its 23rd on); the route
+stage had then taken about 4 hours 50 minutes. The run ends there, with the session: no final layout, ECO,
 sign-off, own checks or views.
 
 The trial of 723a448 on run 15's layout (run 16's record) had unrouted 46

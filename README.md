@@ -133,8 +133,8 @@ latest sign-off figure (run 14's output where it has one).
 - The route stage takes most of a session. In run 17 the first detailed route
   took 1 hour 58 minutes (run 16: 103 minutes; run 18's trials ran beside
   it) and the reroute after the antenna round, although it unroutes only the
-  336 nets of the new and moved cells (723a448), had run 23 iterations in
-  about 2 hours 20 minutes, from 22,135 markers to 38, when the work was
+  336 nets of the new and moved cells (723a448), had run 25 iterations in
+  about 2 hours 40 minutes, from 22,135 markers to 38, when the work was
   landed. So run 17 did not reach its sign-off within the session either.
 - DRC passes in run 13; run 14's check did not finish.
 - The design is larger than planned: 47,758 synthesized cells against about
@@ -169,7 +169,7 @@ overflow 281, setup -0.318 ns with 3 slew and 1 capacitance misses after
 the repair after the diodes, 69,983 markers to 0 in 29 iterations, 175
 antenna nets and 683 diodes), and so agrees with this page. Its first
 detailed route took 1 hour 58 minutes, and the reroute after the antenna
-round had run 23 iterations, from 22,135 markers to 38, when the work was
+round had run 25 iterations, from 22,135 markers to 38, when the work was
 landed about 5 hours 30 minutes into it; it ends there, with the session,
 without its ECO, sign-off, own checks or views.
 Runs 15 and 17 are release runs that their sessions did not see to their
@@ -180,7 +180,7 @@ had three or more attempts each (runs 09, 12, 13, 14 and 18). Before the
 release can go on from the best routed database, a release run has to reach
 its sign-off within a session, and at run 17's stage times (the first
 detailed route about 100 minutes on its own, the reroute after the antenna
-round over 2 hours 20 minutes) it does not: the route stage's antenna round
+round over 2 hours 40 minutes) it does not: the route stage's antenna round
 has to get cheaper first.
 
 ## RTL freeze and outline
