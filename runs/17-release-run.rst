@@ -43,14 +43,14 @@ the new and moved cells (723a448). The reroute started from 22,135 markers
 When the work was landed, about 5 hours 25 minutes after the run's start,
 the reroute had run 25 iterations in about 2 hours 40 minutes and stood at
 38 markers (72 after its 20th iteration, 38 from its 23rd on); the route
-stage had then taken about 4 hours 50 minutes. The run ends there, with the session: no final layout, ECO,
-sign-off, own checks or views.
+stage had then taken about 4 hours 50 minutes. The run ends there, with the
+session: no final layout, ECO, sign-off, own checks or views.
 
-The trial of 723a448 on run 15's layout (run 16's record) had unrouted 46
+The trial of 723a448 on run 15's layout (run 15's record) had unrouted 46
 nets for 228 diodes, and its reroute went from 3,485 markers to 0 in about
 30 minutes. Here the round unrouted 336 nets for 683 diodes, and the reroute
 started from 22,135 markers: the cost follows the number of unrouted nets,
 and the route stage's antenna round still takes longer than the first
 detailed route's last twenty iterations. Run 18's trials held 2 to 4 of the
-cores until 07:00, which slowed the first detailed
-route (1 hour 58 minutes against run 16's 103 minutes).
+cores until 07:00, which slowed the first detailed route (1 hour 58 minutes
+against run 16's 103 minutes).
