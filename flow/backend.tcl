@@ -190,40 +190,6 @@ proc crossing_skew {from to} {
   list $pairs $worst
 }
 
-# Master and location of every cell, to find what a repair changed
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $places
-}
-
-# Every signal net of a cell that is new, resized or moved since cell_places loses its wires,
-# so that the router redoes it whole. Returns how many nets.
-proc unroute_changed_nets {places} {
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]
-        && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return [dict size $touched]
-}
-
 # The SDC sets no fanout limit, and counting fanout violations without one crashes the timer
 proc electrical_counts {} {
   format "slew %d, capacitance %d" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]

@@ -264,19 +264,10 @@ if {$step eq "detail"} {
   # minutes, mostly on one thread, for 107 nets. In run 12 a margin of 10% left 182 of 1,101
   # nets over, most on met3 side area at 1.3 times the ratio (a few at up to 6 times on pins
   # without a diode), so the margin is 30%.
-  # Only the nets of the new and moved cells lose their wires, as in the ECO. After run 15's 682
-  # diodes on 166 nets, the router going over the whole routed layout started from 19,098
-  # markers and took more than two hours; with the 323 touched nets unrouted it started from
-  # 5,023, reached 0 in 40 minutes and left 17 antenna nets.
   if {[check_antennas -report_file $route_dir/antenna_detail_1.rpt]} {
-    set before [cell_places]
-    global_route -start_incremental
     with_far_nets_open {
       repair_antennas $diode_master -iterations 1 -ratio_margin 30
     }
-    set rerouted [unroute_changed_nets $before]
-    puts "route: antenna round, [expr {[llength [$block getInsts]] - [dict size $before]}] diodes, $rerouted nets unrouted"
-    global_route -end_incremental -allow_congestion
     detailed_route -output_drc $drc_report \
       -droute_end_iter 64 -verbose 1
   }

@@ -467,39 +467,6 @@ foreach net $kept_nets {
 }
 puts "scan: $far_scan_buffers far-side nets give their scan inputs a buffer of their own"
 
-# A far-side register stands beyond its SRAM pin in the nearest row with room, which for some
-# address pins is far off. On run 16's routed layout a state memory's addr0[7] register stood
-# 190 um from its pin (49 fF of wire), and its sdfxtp_1 gave 1.14 ns of slew at ss against the
-# 1.0 ns limit; 18 SRAM address pins were over it. The nets are kept from repair, so a register
-# more than 60 um from its SRAM pin takes the strongest drive of its kind.
-set far_upsized 0
-foreach net $kept_nets {
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {![regexp {^(sky130_fd_sc_hd__sdfxtp)_[12]$} [[$inst getMaster] getName] -> kind]} {
-    continue
-  }
-  set here [center $inst]
-  set far 0
-  foreach iterm [input_loads $net] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set box [$iterm getBBox]
-      set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[distance $here $pin] > 60 * [$block getDbUnitsPerMicron]} {
-        set far 1
-      }
-    }
-  }
-  if {$far} {
-    $inst swapMaster [[ord::get_db] findMaster ${kind}_4]
-    incr far_upsized
-  }
-}
-puts "scan: $far_upsized far-side registers more than 60 um from their SRAM pins take sdfxtp_4"
-
 foreach net $kept_nets {
   $net setDoNotTouch 1
 }
