@@ -210,6 +210,87 @@ proc fit_in_place {before max_sites} {
   return [list $fitted $restored]
 }
 
+# Pins over their slew limit, with the cell that drives each
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins $name]
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict lappend drivers [[sta::sta_to_db_pin $driver] getInst] $name
+      }
+    }
+  }
+  return $drivers
+}
+
+# How many of the named pins are over their slew limit
+proc slew_open {names} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set over {}
+  foreach line [split $text \n] {
+    if {[string match {*(VIOLATED)*} $line]} {
+      dict set over [lindex $line 0] 1
+    }
+  }
+  set count 0
+  foreach name $names {
+    if {[dict exists $over $name]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each driver of a pin over its slew limit takes the smallest larger size of its own family
+# that brings its pins under the limit and fits beside its place (fit_in_place), else the
+# largest that fits, else keeps its size. Returns the number of cells resized.
+proc size_for_slew {before max_sites} {
+  set db [ord::get_db]
+  set resized 0
+  dict for {inst names} [slew_drivers] {
+    set old [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $old -> family size]} {
+      continue
+    }
+    set candidates {}
+    foreach lib [$db getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp {^(.*)_(\d+)$} [$master getName] -> other_family other_size]
+            && $other_family eq $family && $other_size > $size} {
+          lappend candidates [list $other_size [$master getName]]
+        }
+      }
+    }
+    set fitting ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      $inst swapMaster [$db findMaster [lindex $candidate 1]]
+      lassign [fit_in_place $before $max_sites] fitted restored
+      if {$inst in $restored} {
+        break
+      }
+      set fitting [lindex $candidate 1]
+      if {![slew_open $names]} {
+        break
+      }
+    }
+    if {$fitting ne "" && [[$inst getMaster] getName] ne $fitting} {
+      $inst swapMaster [$db findMaster $fitting]
+      fit_in_place $before $max_sites
+    }
+    if {[[$inst getMaster] getName] ne $old} {
+      incr resized
+    }
+    record "Slew: [$inst getName] $old -> [[$inst getMaster] getName], [slew_open $names] of [llength $names] pins still over"
+  }
+  return $resized
+}
+
 proc violations {} {
   global path_delay corner
   llength [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 1 -slack_max 0]
@@ -234,6 +315,7 @@ if {$resume eq ""} {
 # from the next pass.
 set size_for_setup 1
 set fit_sites 8
+set slew_fit_sites 20
 set size_passes 3
 #
 # The hold round's margin is smaller than the flow's, since the parasitics are extracted. At the
@@ -244,7 +326,7 @@ if {$resume ne ""} {
   route_round $resume
 } elseif {$step eq "setup" && !$size_for_setup} {
   record "Setup repair is not run on the routed layout."
-} elseif {![violations]} {
+} elseif {![violations] && ($step ne "setup" || ![sta::max_slew_violation_count])} {
   record "Nothing to repair in this round."
 } else {
   # Room for new cells
@@ -277,10 +359,16 @@ if {$resume ne ""} {
     foreach inst $kept_size {
       $inst setDoNotTouch 0
     }
+    record "After sizing for setup\n[slack_table $path_delay $corner]\nElectrical violations: [electrical_counts]"
+    # Then the drivers of pins over their slew limit, which may move further (run 16's final
+    # layout: 77 pins on 21 drivers, 17 of them far-side registers on SRAM address pins and 3
+    # buffers on nets with many antenna diodes; at 20 sites 20 drivers fitted a larger size)
+    set resized [size_for_slew $before $slew_fit_sites]
+    record "Sizing for slew: $resized cells resized"
   } else {
     repair_timing -hold -hold_margin 0.05
   }
-  record "After repair\n[slack_table $path_delay $corner]"
+  record "After repair\n[slack_table $path_delay $corner]\nElectrical violations: [electrical_counts]"
 
   # npc spacing
   # The kit's DRC deck flags npc.2 where an and2_0 abuts an o21ai_0 or a decap_12 on its left
