@@ -91,9 +91,11 @@ proc route_round {resume} {
   set drc_report $target_dir/drc.rpt
   if {$resume eq "route"} {
     eco_route $drc_report route
-    # Antennas on the rerouted nets, one round of diodes
+    # Antennas, one round of diodes, in the hold round only: each round costs a pass of the
+    # router over the whole layout, and in run 19 the setup round's, from 2,364 markers, was
+    # still at 76 after 40 minutes. The hold round's takes what the setup round left too.
     set antennas [check_antennas -report_file $target_dir/antenna.rpt]
-    if {$antennas > 0} {
+    if {$antennas > 0 && $::step eq "hold"} {
       record "ECO antennas before repair: $antennas nets"
       with_far_nets_open {
         repair_antennas $diode_master -iterations 1 -ratio_margin 10
