@@ -91,11 +91,11 @@ proc route_round {resume} {
   set drc_report $target_dir/drc.rpt
   if {$resume eq "route"} {
     eco_route $drc_report route
-    # Antennas, one round of diodes, in the hold round only: each round costs a pass of the
+    # Antennas are checked and reported, not repaired: a round of diodes costs a pass of the
     # router over the whole layout, and in run 19 the setup round's, from 2,364 markers, was
-    # still at 76 after 40 minutes. The hold round's takes what the setup round left too.
+    # still at 76 after 40 minutes and three more iterations.
     set antennas [check_antennas -report_file $target_dir/antenna.rpt]
-    if {$antennas > 0 && $::step eq "hold"} {
+    if {$antennas > 0 && $::antenna_round} {
       record "ECO antennas before repair: $antennas nets"
       with_far_nets_open {
         repair_antennas $diode_master -iterations 1 -ratio_margin 10
@@ -318,6 +318,7 @@ if {$resume eq ""} {
 set size_for_setup 1
 set fit_sites 8
 set slew_fit_sites 20
+set antenna_round 0
 set size_passes 3
 #
 # The hold round's margin is smaller than the flow's, since the parasitics are extracted. At the
