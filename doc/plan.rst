@@ -393,9 +393,13 @@ has room), whose nets are kept from buffering, and the band-side pins face
 the logic that drives them. Where the nearest row with room is further off,
 the register drives a long wire that repair may not touch: on run 16's
 extracted layout 18 SRAM address inputs were over the 1.0 ns limit at ss,
-driven by ``sdfxtp_1`` registers up to 190 um from their pins. So a far-side
-register more than 60 um from its SRAM pin takes ``sdfxtp_4`` in the scan
-stage (33 registers on run 17's placement; no routed run has it yet). Where a scan chain runs from a far-side register to
+driven by ``sdfxtp_1`` registers up to 190 um from their pins. The ECO's
+setup round sizes such drivers up on the routed layout, each only where the
+larger cell fits in its row within 20 sites of its place (run 21: 17
+far-side registers to ``sdfxtp_2``). A stronger cell for far-side registers
+more than 60 um from their pins in the scan stage was tried at global route
+in run 18 (33 registers, 0.064 ns of setup lost there) and is not in the
+flow. Where a scan chain runs from a far-side register to
 a flop more than 50 um away, the scan input takes a buffer of its own beside
 the register, so that the SRAM pin's net stays short.
 
@@ -578,9 +582,11 @@ reroute per round, and in run 13 a round of 5,831 diodes had not rerouted in
 two hours. With about 9,000 diodes in place the first detailed route takes
 about twice as long (75 minutes at 8 threads in run 14), and one more round
 after it repairs the nets that the global routes underestimated. That round
-unroutes only the nets of the cells it adds or moves, as the ECO does, since
-a pass of the detailed router over the whole layout after it took 71 minutes
-in run 14 and about 135 in run 15, and the touched nets alone 40 in a trial. Decap goes in
+is followed by a pass of the detailed router over the whole layout (71
+minutes in run 14, about two hours in run 16). Unrouting only the nets of the
+cells that the round adds or moves reached 0 markers in 40 minutes in a trial
+on run 15's layout, but in run 17 it started from 22,135 markers and stood at
+38 after 25 iterations, so the flow keeps the whole pass. Decap goes in
 after the diodes. The diodes sit on the long nets, and on run 15's global
 routes they put 734 pins over the 1.0 ns slew limit at ss and cost 0.21 ns of
 setup, so a step of its own repairs slew and capacitance once more before

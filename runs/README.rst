@@ -187,12 +187,42 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 275 with the far-side drivers, 364 with the clock split
      - sizing round's reroute stuck at 450 markers
      -
+   * - 19
+     - e30ae14, 3e8b2dd (ECO on run 16's final layout, in its build folder)
+     - ECO setup round, in its antenna reroute (stopped)
+     - -0.047 after the sizing round (extracted parasitics, before reroute)
+     - -0.171 (same)
+     -
+     - 281 (run 16)
+     - reroute after DRT-1231 in a new session 0 markers; antenna reroute
+       stalled at 76
+     - 795,074 (before the ECO)
+   * - 20
+     - d93e716 (ECO on run 16's final layout, in a copy of its build folder)
+     - ECO hold round, in its antenna reroute (stopped)
+     - -0.047 after the setup round's sizing (before reroute)
+     - -0.171 (same)
+     - +0.039 after the hold repair (before reroute)
+     - 281 (run 16)
+     - setup and hold reroutes 0 markers; antenna reroute at 164 after 40
+       minutes
+     -
+   * - 21
+     - 37d37c6 (ECO on run 16's final layout, in a copy of its build folder)
+     - sign-off, own checks and views
+     - -0.062 (sign-off, extracted)
+     - -0.362 (sign-off)
+     - passes at every corner in both modes (sign-off)
+     - 281 (run 16)
+     - DRC passes; 23 antenna nets (sign-off)
+     - 796,541 (after the ECO)
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
 ``07-first-full-pass.rst``, ``08-clock-ports-west.rst``, ``09-routed-signoff.rst``,
 ``10-rtl-matching.rst``, ``11-floorplan-and-tree-trials.rst``, ``12-new-floorplan-routed.rst``,
 ``13-tree-and-balancing.rst``, ``14-antennas-and-header-loop.rst``, ``15-release-run.rst``,
-``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``.
+``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``,
+``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``.
 The layout picture,
-``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 16).
+``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 16, before the ECO of runs 19 to 21).

@@ -9,57 +9,57 @@ timeouts go to the safety island as 16-bit events. The block is built in
 sky130hd on an 83.3 MHz core clock, with eight SRAM macros, from SystemVerilog
 RTL through the project's own Yosys and OpenROAD scripts.
 
-![routed layout, run 16 (final stage, before the ECO; flow at 7e516d7)](runs/layout.png)
+![routed layout, run 16 (final stage, before the ECO; flow at 7e516d7), which runs 19 to 21 took through the ECO](runs/layout.png)
 
-The block is **not signed off**, and release 1.0 is not made. The latest
-sign-off output is run 14's (flow at 4bd28b6): 22 checks passed and slack,
-electrical, antenna and clocks open, with hold passing everywhere; its
-report was lost when the machine was shut down before the drc check ended.
-Run 16 (flow at 7e516d7) reached its final layout after that session's
-landing: the flow's own report on its extracted layout read setup at ss
--0.112 ns on 14 endpoints and 77 slew misses (run 14: -0.512 ns and 950 at
-sign-off), but it has no sign-off. Run 17, the release run of the flow at
-723a448 from a clean clone, repeated run 16 figure for figure through its
-first detailed route and had not reached the sign-off when this page was
-written (see the release note). Main has one flow change since (7693de1):
-far-side SRAM drivers more than 60 um from their pins take a stronger cell.
+The block is **not signed off**. Release 1.0 is taken from run 21, the best
+routed database: run 16's final layout (flow at 7e516d7, which main's flow
+equals again up to the final stage) through the ECO of 37d37c6, judged by
+`make signoff` in a copy of run 16's build folder. Its sign-off printed `SIGNOFF OPEN gateway_engine (not signed off): 24
+passed; open: antenna, slack, clocks, electrical`, with drc, lvs, routing,
+rtl, equiv, gatesim, IR and power among the 24 passed.
+The misses: setup at ss by 0.062 ns on 11 of 26,290 endpoints (TNS
+-0.362 ns), 26 slew pins at ss (1.033 ns against 1.0, the inputs of one
+net's antenna diodes), clock slew at tt on 8 register clock pins (186 ps
+against 150), 23 antenna nets, and the project's clock report (insertion at
+ss over 3.5 ns). Hold passes at every corner in both modes. See the release
+note below for what the release holds and what a rebuild from an empty build
+folder takes.
 
 ## Targets and results
 
 Figures from the run and commit named in each row; runs are recorded in
-`runs/`. "Run 14 sign-off" means the sign-off's printed output on run 14's
-ECO layout (flow at 4bd28b6, clean clone, 8 threads), read before the machine
-was shut down; its report was lost with the machine. "Run 13 sign-off" is the
-last kept report (flow at c4a7ae1, with two hand steps, see its record).
-"Run 16" means the flow's own reports on run 16's final layout (flow at
-7e516d7, see its record), which has no sign-off.
+`runs/`. "Run 21 sign-off" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+on run 21's ECO layout: run 16's final layout (flow at 7e516d7, 8 threads,
+clean clone) through the ECO of 37d37c6, in a copy of run 16's build folder
+(see its record). "Run 21 own checks" are the project's checks that
+`make signoff` runs after the sign-off, on the same layout.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| bench, every run passes | 17 of 17 items | passes | run 14 sign-off |
+| bench, every run passes | 17 of 17 items | passes | run 21 sign-off |
 | 4,096-PDU burst | at most 4,200 core cycles | 4,178 | bench `workload`, 78c4b33 |
 | verdict latency, no contention | at most 16 core cycles | 15 | bench `latency`, 6c69de4 |
-| mutants caught | 85% of all, 70% of control | passes; 29 of 30, 18 of 20 in run 13 (survivors 18, 99, 108, see the review table) | run 14 sign-off; run 13 sign-off |
-| coverage of lines and branches | 90% | passes | run 14 sign-off |
-| bench on synthesized and final netlists | passes | passes (24 of 24) | run 14 sign-off |
-| final netlist equal to synthesized | proved | passes | run 14 sign-off |
-| final netlist matches the RTL | proved | passes; in run 13, 65 of 39,196 compare points rested on 20,000 random cycles | run 14 sign-off |
-| crossings | every crossing listed with its structure | passes (8 of 8) | run 14 sign-off |
-| scan | 8 chains of nearly equal length | 12,898 flops traced on the layout netlist; scan shift passes | run 14 own checks |
-| insertion delay, dividers included | at most 3.5 ns | **5.404 ns** at ss (clk_core), 5.033 (clk_half), 4.796 (clk_qtr), 5.140 (pclk), 5.867 (scan_clk, shift mode); tt and ff pass (tt clk_core 2.996 ns) | run 14, clock report on extracted parasitics |
-| skew within each domain and at crossing pairs | at most 0.6 ns | **0.742 ns** within clk_core at ss (4.662 to 5.404 ns; run 13: 0.588); tt 0.442 and ff pass; every crossing pair passes | run 14, clock report |
-| clock slew at register pins, tt | 150 ps (sign-off) | **186 ps**, 33 pins over, all under the header loop's two leaf buffers (run 13: 188 ps, 8 pins); run 16's final layout at tt: 12 clock pins over, up to 310 ps, none of the header loop's (own measure, not the sign-off's) | run 14 sign-off; run 16 (7e516d7), run 18 |
-| routing | no open, short or rule break | passes | run 14 sign-off |
-| DRC | no violation | passes in run 13; not finished in run 14 | run 13 sign-off |
-| LVS | every pin on its net | passes | run 14 sign-off |
-| static IR drop per rail | at most 3% | passes | run 14 sign-off |
-| power, workload at tt | | 127.5 mW (the SRAMs' share an estimate) | run 13 sign-off |
-| cells | about 37,000 (bar 74,000) | 47,758 synthesized; 72,574 in run 14's final layout, 9,932 antenna diodes among them before the ECO (run 13: 62,247 without diodes), taps, fill and decap aside | run 14 |
-| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 14 sign-off |
-| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.512 ns** (59 of 26,290 endpoints, TNS -13.0 ns; run 13: -0.639), none in the header loop; tt and ff pass. Run 16's final layout: -0.112 ns, 14 endpoints, in the flow's ECO report on extracted parasitics | run 14 sign-off; run 16 (7e516d7) |
-| hold, functional and shift modes | 0 | passes at ss, tt and ff (run 13: -0.034 ns at ff) | run 14 sign-off |
-| slew and capacitance | Liberty and SDC limits | **950 slew pins** at ss, most of them antenna diode inputs (worst 1.407 ns against 1.0), and **1 capacitance pin** (a state memory's `dout1[19]`, 33.6 fF against 27.56 at ss and tt); run 13: 328 and 5. Run 16's final layout: 77 slew pins and no capacitance pin in the flow's ECO report | run 14 sign-off; run 16 (7e516d7) |
-| antennas | no violation | **3 nets** (run 13: 1,080 without diodes); run 16's route stage left 23 nets to the ECO (flow's check) | run 14 sign-off; run 16 |
+| mutants caught | 85% of all, 70% of control | passes; 29 of 30, 18 of 20 in run 13 (survivors 18, 99, 108, see the review table) | run 21 sign-off; run 13 sign-off |
+| coverage of lines and branches | 90% | passes | run 21 sign-off |
+| bench on synthesized and final netlists | passes | passes (24 of 24) | run 21 sign-off |
+| final netlist equal to synthesized | proved | passes | run 21 sign-off |
+| final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles, and only with `scan_en` and `test_mode` at 0 | run 21 sign-off |
+| crossings | every crossing listed with its structure | passes (8 of 8) | run 21 sign-off |
+| scan | 8 chains of nearly equal length | 12,898 flops in chains of 1,611 to 1,613, traced on the ECO layout; scan shift passes | run 21 own checks |
+| insertion delay, dividers included | at most 3.5 ns | **5.370 ns** at ss (clk_core), 5.030 (clk_half), 4.946 (clk_qtr), 5.132 (pclk), 5.890 (scan_clk, shift mode); tt and ff pass (tt: clk_core 2.956, scan_clk 3.223 ns) | run 21 own checks (clock report, extracted parasitics) |
+| skew within each domain and at crossing pairs | at most 0.6 ns | passes: within clk_core 0.593 ns at ss (4.777 to 5.370 ns; run 14: 0.742), 0.332 at tt, 0.241 at ff; every crossing pair within 0.324 ns | run 21 own checks (clock report) |
+| clock slew at register pins, tt | 150 ps (sign-off) | **186.44 ps**, 8 of 12,899 pins over, the worst at lane 0's `p_token` registers (run 14: 186.28 ps, 33 pins) | run 21 sign-off |
+| routing | no open, short or rule break | passes | run 21 sign-off |
+| DRC | no violation | passes (the SRAMs as black boxes; density not checked) | run 21 sign-off |
+| LVS | every pin on its net | passes (the SRAMs as black boxes) | run 21 sign-off |
+| static IR drop per rail | at most 3% | passes: 0.0485% on VDD, 0.051% on VSS, with ideal supplies on the met5 straps | run 21 sign-off |
+| power, workload at tt | | 127.9 mW, of it 67.5 mW in the SRAMs (an estimate) and 22.8 mW in the clock network | run 21 sign-off |
+| cells | about 37,000 (bar 74,000) | 47,750 synthesized; 72,480 in run 21's ECO layout (796,541 um2), taps, fill and decap aside | run 21 |
+| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 21 sign-off |
+| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.062 ns** on 11 of 26,290 endpoints (TNS -0.362 ns): lane 1's `c_beat[1]` to its CRC term registers and the container parser's `header_at` registers; tt and ff pass (run 14: -0.512 ns, 59 endpoints) | run 21 sign-off |
+| hold, functional and shift modes | 0 | passes at ss, tt and ff | run 21 sign-off |
+| slew and capacitance | Liberty and SDC limits | **26 slew pins** at ss, worst 1.033 ns against 1.0, all on the net of one buffer (`place24532`), 25 of them antenna diode inputs; no capacitance pin (run 14: 950 and 1) | run 21 sign-off |
+| antennas | no violation | **23 nets**, left by the route stage; the ECO repairs none (run 14: 3) | run 21 sign-off |
 | signals on met1 to met4, power on met4 and met5 | | set in the flow, held by the floorplan check | CI |
 
 ## Status
@@ -77,70 +77,68 @@ at global route, routing, fill,
 GDS and the ECO to the sign-off and the project's own checks; the hand-off
 views with their read-backs (`make views`). CI runs the function checks with
 coverage, the flow to global placement, the early sign-off and the floorplan
-check in about 10 minutes.
+check in about 15 minutes.
 
 Open, and not signed off. Each miss stands in `signoff/pending` with its
-latest sign-off figure (run 14's output where it has one).
+latest sign-off figure (run 21's).
 
-- Setup misses at ss by 0.512 ns on 59 endpoints at run 14's sign-off (run
-  13: 0.639 ns), on a lane's CRC term registers (`c_beat` and the payload
-  queue's `beat_data` to `u_lane_crc.term*`). The flow since 7e516d7 repairs
-  after the antenna diodes, which had cost 0.21 ns, and run 16's final layout
-  read -0.112 ns on 14 endpoints in the flow's report on extracted
-  parasitics (not a sign-off figure). The ECO's setup round reports only:
-  four attempts at repair on the routed layout (run 09 twice, run 12, and
-  the sizing-only round on run 16's layout in run 18, which reached
-  -0.052 ns but whose reroute stayed at 450 markers) did not give a routed
-  result.
+- Setup misses at ss by 0.062 ns on 11 endpoints at run 21's sign-off (run
+  14: 0.512 ns on 59), on lane 1's CRC term registers and the container
+  parser's `header_at` registers. The flow repairs after the antenna diodes
+  at global route since 7e516d7 (run 16's final layout: -0.112 ns in the
+  flow's report), and the ECO's setup round sizes cells in place since
+  e30ae14: a resized cell keeps its size only where it fits beside its place,
+  so nothing else moves and the reroute stays local. On run 16's layout that
+  took -0.112 ns to -0.047 ns before the reroute; the reroute and the hold
+  round gave back 0.015 ns. This is the fifth attempt at setup repair on the
+  routed layout, and the first whose reroute converged.
+- The ECO's reroutes converge since e30ae14. After a stop on a pin without
+  access (DRT-1231), the route tried again in the same session kept the
+  stopped route's markers and did no more work (278 and 382 markers in runs
+  16 and 19, and probably the 450 of run 18's sizing trial); the ECO now
+  goes on in a new session, where the same database reached 0 markers in
+  about six minutes.
 - Clock insertion misses 3.5 ns at ss: 5.40 ns for clk_core and 5.87 ns for
-  scan_clk in run 14 (run 13: 5.50 and 6.07; run 09: 7.78). tt and ff pass.
-  The builder's tree for the clock gates and SRAMs about doubles its load at
-  global route, and the balancing brings every branch up to the gated ones.
-  Our own tree, the fourth attempt, took about 1 ns off on placement estimates
-  and at global route (3.51 and 4.44 ns) but its skew at global route
-  (0.827 ns) broke the 0.6 ns limit, so it is not in the flow (run 14's
-  record).
-- Skew within clk_core at ss is 0.742 ns in run 14 (4.662 to 5.404 ns), over
-  the 0.6 ns limit; run 13 passed at 0.588 ns. tt, ff and every crossing pair
-  pass.
-- Clock slew at tt is 186 ps on 33 pins at run 14's sign-off, all under the
-  header loop's leaf buffers of up to 26 registers. With leaves of up to 13
-  (7e516d7), run 16's final layout, extracted at tt, had none of the loop's
-  pins over 150 ps but 12 others: the clock pins of five clock gates on
-  builder leaves that reach sinks 300 to 800 um away (up to 310 ps), and one
-  leaf of lane 0's configuration clock (up to 186 ps). Buffering the far
-  sinks before balancing took them to 1 at global route in a trial, but made
-  setup after repair there 0.36 ns worse (-0.905 against -0.544 ns without
-  it) and broke the route stage on congestion, so it is not in the flow
-  (run 18).
-- Slew: 950 pins over at ss at run 14's sign-off, most of them antenna diode
-  inputs. Run 16's final layout, with the repair after the diodes, had 77 in
-  the flow's report: 18 SRAM address inputs driven by far-side registers
-  (`sdfxtp_1`) up to 190 um from their pins, whose nets are kept from
-  repair, and 59 others, 55 of them inputs of antenna diodes on nets with
-  up to 21 diodes, at 1.02 to 1.07 ns. The 35 of those diodes that stood at
-  global route read 0.76 to 0.79 ns there, inside the repair's 20% margin,
-  and 20 came with the antenna round after detailed routing, which no
-  repair follows; a 30% margin cost 0.063 ns of setup at global route in a
-  trial and is not in the flow (run 18). Since 7693de1 the scan stage gives
-  far-side registers more than 60 um from their pins `sdfxtp_4` (33
-  registers; no routed run yet). One
-  capacitance pin is over at run 14's sign-off, a state memory's
-  `dout1[19]`; run 16's report had none.
-- Antennas: 3 nets at run 14's sign-off, after 9,250 diodes at global route,
-  682 after detailed routing and the ECO's round. The route stage of run 16
-  left 23 to the ECO.
-- The route stage takes most of a session. In run 17 the first detailed route
-  took 1 hour 58 minutes (run 16: 103 minutes; run 18's trials ran beside
-  it) and the reroute after the antenna round, although it unroutes only the
-  336 nets of the new and moved cells (723a448), had run 25 iterations in
-  about 2 hours 40 minutes, from 22,135 markers to 38, when the work was
-  landed. So run 17 did not reach its sign-off within the session either.
-- DRC passes in run 13; run 14's check did not finish.
-- The design is larger than planned: 47,758 synthesized cells against about
-  37,000, and 72,574 in run 14's layout with 9,932 diodes. Timing-driven
-  global placement keeps 8,996 buffers, the largest share of the growth after
-  the diodes (see the cell tables of runs 12 and 13).
+  scan_clk in run 21's clock report (run 14: 5.40 and 5.87; run 09: 7.78);
+  tt and ff pass. The builder's tree for the clock gates and SRAMs about
+  doubles its load at global route, and the balancing brings every branch up
+  to the gated ones. Our own tree, the fourth attempt, took about 1 ns off on
+  placement estimates and at global route (3.51 and 4.44 ns) but its skew at
+  global route (0.827 ns) broke the 0.6 ns limit, so it is not in the flow
+  (run 14's record).
+- Skew within clk_core at ss passes in run 21 at 0.593 ns (4.777 to 5.370
+  ns), close to the 0.6 ns limit; run 14 had 0.742 ns and run 13 0.588 ns.
+- Clock slew at tt is 186.44 ps on 8 register clock pins at run 21's
+  sign-off (run 14: 186.28 ps on 33, all under the header loop's leaf
+  buffers, which have held at most 13 registers since 7e516d7). The worst
+  are lane 0's `p_token` registers, which in runs 16 and 18 hung on one leaf
+  of lane 0's configuration clock. Buffering far clock sinks before
+  balancing made setup after repair at global route 0.36 ns worse and broke
+  the route stage on congestion, so it is not in the flow (run 18).
+- Slew: 26 pins over at ss at run 21's sign-off, all on the net that one
+  buffer (`place24532`, `buf_6`) drives, 25 of them inputs of antenna
+  diodes, at up to 1.033 ns. The ECO's setup round sizes up the drivers of
+  pins over their limit where the larger cell fits within 20 sites (since
+  3e8b2dd): on run 16's layout that cleared 51 of 77 pins (17 far-side
+  registers on SRAM address pins to `sdfxtp_2`, three buffers); for
+  `place24532` no gap of 14 sites lies within 40 sites. No capacitance pin
+  is over.
+- Antennas: 23 nets at run 21's sign-off, those the route stage left (run
+  14: 3). The ECO checks antennas and repairs none since 37d37c6: its round of
+  diodes needs a pass of the router over the whole layout, which from about
+  2,400 markers stalled at 76 (run 19) and 164 (run 20) after 40 minutes
+  and more.
+- The route stage takes most of a session: run 16's first detailed route
+  took 103 minutes and its antenna round's pass over the whole layout about
+  two hours, so a release run from an empty build folder (about six hours
+  to the views at run 16's and 21's stage times) does not fit in a session
+  with time to land. Unrouting only the touched nets in that round (723a448)
+  stalled at 38 markers in run 17 and is out of the flow again (e30ae14).
+- DRC passes in run 21's sign-off, which did not check density.
+- The design is larger than planned: 47,750 synthesized cells against about
+  37,000, and 72,480 in run 21's layout (47,750 synthesized at its sign-off). Timing-driven global placement keeps
+  8,996 buffers, the largest share of the growth after the diodes (see the
+  cell tables of runs 12 and 13).
 - Three mutants survive (18, 99 and 108). The review table gives the reason
   for each; none has a test that kills it.
 - From a random start, simulation does not apply the asynchronous resets of
@@ -148,40 +146,44 @@ latest sign-off figure (run 14's output where it has one).
   from two of three seeds (review row 20). Silicon resets on the level.
 - The SRAM timing rests on the kit's typical-corner view alone, derated by 10%,
   so every SRAM figure is an estimate, and the hand-off timing model leaves
-  out the SDC's derates (0.38 ns optimistic at ss, see the integration notes).
-  The four-state simulation leaves out `scan_out`, which is read only in shift
-  mode.
+  out the SDC's derates (up to 0.33 ns optimistic at ss in run 21, see the
+  integration notes). The four-state simulation leaves out `scan_out`, which
+  is read only in shift mode.
+- Run 21's sign-off ran in a copy of run 16's build folder outside the
+  project's own folder, where signoff had no lock to compare (`lock` not
+  applicable); its drc check notes that density was not checked; and the
+  equivalence of the layout with the RTL rests in part (65 of 39,196 compare
+  points) on random simulation, with scan held off.
+- Runs 20 and 21 ran side by side at 8 threads each until run 20 was
+  stopped (16 threads on 15 cores), and the trials of run 19 ran beside run
+  19, so their stage times are longer than alone.
+- The ECO now repairs no antenna; a layout rebuilt by this flow keeps the
+  nets that its route stage leaves (23 in run 16).
 
 ## Release 1.0
 
-Release 1.0 is not made. It is to be the commit whose `make signoff`, from a
-clean checkout into an empty build folder, gives SIGNOFF PASS and passes
-`signoff run signoff/gateway_engine.toml --release`; or, where a target stays
-missed after three well-founded attempts, the best routed run, with each miss
-and its cause listed here.
+Release 1.0 is the commit tagged `v1.0` on main. It is taken from the best routed
+database, not from a signed-off one: the setup, slew, antenna and clock-slew
+misses above stand, and clock insertion at ss has had four attempts (runs 09,
+12, 13 and 14). `signoff run signoff/gateway_engine.toml --release` was not
+run, since the release bars allow nothing open.
 
-Run 17 is the release run of the flow at 723a448: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record`, then `make views THREADS=8`, from a clean clone of
-fb1cb35 into an empty build folder, started as the first step of a session
-with no hand step. Every figure it printed up to and through its first
-detailed route equals run 16's (the tree's latest branch at 4.36 ns,
-overflow 281, setup -0.318 ns with 3 slew and 1 capacitance misses after
-the repair after the diodes, 69,983 markers to 0 in 29 iterations, 175
-antenna nets and 683 diodes), and so agrees with this page. Its first
-detailed route took 1 hour 58 minutes, and the reroute after the antenna
-round had run 25 iterations, from 22,135 markers to 38, when the work was
-landed about 5 hours 30 minutes into it; it ends there, with the session,
-without its ECO, sign-off, own checks or views.
-Runs 15 and 17 are release runs that their sessions did not see to their
-end, and run 14, started three times, reached the sign-off but lost its
-report with the machine, so no run is a hand-off yet, and the views that
-`make views` builds are not one either. The setup and clock-tree misses have
-had three or more attempts each (runs 09, 12, 13, 14 and 18). Before the
-release can go on from the best routed database, a release run has to reach
-its sign-off within a session, and at run 17's stage times (the first
-detailed route about 100 minutes on its own, the reroute after the antenna
-round over 2 hours 40 minutes) it does not: the route stage's antenna round
-has to get cheaper first.
+What it holds: the RTL frozen at 6c69de4; the flow whose stages up to the
+final layout equal 7e516d7's, and the ECO of 37d37c6; run 21's layout, made
+by run 16 (a clean clone of 7e516d7 at 8 threads, from run 15's scan
+database, whose stages were the same) and run 21's ECO in a copy of run 16's
+build folder; run 21's sign-off (SIGNOFF OPEN, 24 checks passed) and own checks (scan
+shift and four-state pass, the clock report fails on insertion at ss); and
+the views that `make views` built from that layout (14 files, every read-back passed, and each
+read-back failed on its damaged view in `make views-selftest`). The views
+are in the build folder, not in the repository.
+
+What a rebuild takes: `make signoff THREADS=8` from an empty build folder
+rebuilds the same flow, but a whole run takes about six hours at run 16's
+and 21's stage times, mostly in detailed routing. Runs 15 and 17, the
+earlier release runs from clean clones, ended with their sessions before
+their sign-off. So release 1.0 rests on run 16's stages and run 21's ECO,
+not on a single run from an empty build folder.
 
 ## RTL freeze and outline
 
@@ -226,7 +228,7 @@ Other targets:
 
 Each flow stage saves its database under `build/` and is redone only when the
 content of its inputs changes. Runs use a fixed thread count (`THREADS`, 8 by
-default; run 09 used 11, runs 12 to 17 used 8, and run 18's trials 2 to 4).
+default; run 09 used 11, runs 12 to 21 used 8, and the trials of runs 18 and 19 2 to 6).
 
 ## Tools
 
