@@ -162,7 +162,7 @@ latest sign-off figure (run 21's).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` on main. It is taken from the best routed
+Release 1.0 is 7e069b0 on main, tagged `v1.0`. It is taken from the best routed
 database, not from a signed-off one: the setup, slew, antenna and clock-slew
 misses above stand, and clock insertion at ss has had four attempts (runs 09,
 12, 13 and 14). `signoff run signoff/gateway_engine.toml --release` was not
