@@ -569,6 +569,13 @@ reached 3.51 ns on placement estimates and 4.44 ns at global route, about
 over the 0.6 ns limit, and setup there was no better than with the header
 loop on one driver. It is not in the flow.
 
+As built (run 21: run 16's tree, extracted after the ECO, derates off), the
+clock report reads clk_core at 4.777 to 5.370 ns at ss (skew 0.593 ns), 2.624
+to 2.956 ns at tt and 1.699 to 1.940 ns at ff; the divided clocks lie within
+that span at each corner, pclk up to 0.05 ns past it at tt and ff, and the
+crossing pairs within 0.324 ns. The 3.5 ns budget is met at tt and ff and
+missed at ss by up to 1.87 ns (scan_clk in shift mode: 5.890 ns).
+
 Routing
 -------
 
