@@ -147,3 +147,30 @@ the pin table from this abstract (the ``scan_in`` and ``scan_out`` ranges on the
 north edge differ from run 12's) and the clock table from ``clock/clock_latency.rpt``.
 ``make views-selftest THREADS=8``, run by hand afterwards, fed each read-back
 a damaged view, and each failed on it as it should.
+
+Clock slew at tt
+----------------
+
+Read afterwards on run 21's ECO layout with its tt extraction (OpenROAD at
+4 threads, every ``CLK`` pin over 150 ps): the 8 register pins that the
+sign-off counts are lane 0's ``p_token`` registers, the eight loads of
+``clkbuf_3_6__f_g_lane[0].u_check_lane.config_clock``, a ``clkbuf_16``
+already, at 0.18 to 0.19 ns. Sizing cannot help there; the leaf's wire is
+the cause, and the leaf has to be split or its registers drawn together.
+The other clock pins over 150 ps are the clock pins of three clock gates
+(lane 0's ``u_step_gate`` at 0.21 ns, lane 1's ``u_config_gate`` at 0.21 and
+lane 1's ``u_step_gate`` and ``u_read_gate`` at 0.31 ns), on builder leaves
+that are ``clkbuf_16`` too; the sign-off's check does not count them.
+
+Next
+----
+
+- A release run from an empty build folder still takes about six hours; the
+  route stage's antenna round (about two hours in run 16) is most of the
+  difference from a session.
+- Antennas: a round of diodes after detailed routing that does not cost a
+  pass of the router over the whole layout (in runs 19 and 20 it stalled).
+- Clock slew: split the configuration-clock leaf of lane 0's ``p_token``
+  registers.
+- Slew: room for a larger driver of ``place24532``'s net, or a second driver.
+- Clock insertion at ss: four attempts so far; the tree stays as it is.

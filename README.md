@@ -111,8 +111,9 @@ latest sign-off figure (run 21's).
 - Clock slew at tt is 186.44 ps on 8 register clock pins at run 21's
   sign-off (run 14: 186.28 ps on 33, all under the header loop's leaf
   buffers, which have held at most 13 registers since 7e516d7). The worst
-  are lane 0's `p_token` registers, which in runs 16 and 18 hung on one leaf
-  of lane 0's configuration clock. Buffering far clock sinks before
+  are lane 0's `p_token` registers, all eight loads of one leaf of lane 0's
+  configuration clock, whose driver is a `clkbuf_16` already, so sizing
+  cannot help (run 21's record). Buffering far clock sinks before
   balancing made setup after repair at global route 0.36 ns worse and broke
   the route stage on congestion, so it is not in the flow (run 18).
 - Slew: 26 pins over at ss at run 21's sign-off, all on the net that one
