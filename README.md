@@ -14,12 +14,13 @@ RTL through the project's own Yosys and OpenROAD scripts.
 The block is **not signed off**. Release 1.0 is taken from run 21, the best
 routed database: run 16's final layout (flow at 7e516d7, which main's flow
 equals again up to the final stage) through the ECO of 37d37c6, judged by
-`make signoff` in a copy of run 16's build folder. Its sign-off printed `SIGNOFF OPEN gateway_engine (not signed off): 24
-passed; open: antenna, slack, clocks, electrical`, with drc, lvs, routing,
+`make signoff` in a copy of run 16's build folder. Its sign-off printed
+`SIGNOFF OPEN gateway_engine (not signed off): 24 passed; open: antenna,
+slack, clocks, electrical`, with drc, lvs, routing,
 rtl, equiv, gatesim, IR and power among the 24 passed.
 The misses: setup at ss by 0.062 ns on 11 of 26,290 endpoints (TNS
--0.362 ns), 26 slew pins at ss (1.033 ns against 1.0, the inputs of one
-net's antenna diodes), clock slew at tt on 8 register clock pins (186 ps
+-0.362 ns), 26 slew pins at ss (up to 1.033 ns against 1.0, all on one
+buffer's net, 25 of them antenna diode inputs), clock slew at tt on 8 register clock pins (186 ps
 against 150), 23 antenna nets, and the project's clock report (insertion at
 ss over 3.5 ns). Hold passes at every corner in both modes. See the release
 note below for what the release holds and what a rebuild from an empty build
