@@ -257,20 +257,11 @@ if {$step eq "detail"} {
   detailed_route -output_drc $drc_report \
     -droute_end_iter 64 -verbose 1
 
-  write_db $route_dir/${design}_unrepaired.odb
-
-  # Antennas that detailed routing left
-  # One round: each costs an incremental detailed route, and the second round of run 09 took 40
-  # minutes, mostly on one thread, for 107 nets. In run 12 a margin of 10% left 182 of 1,101
-  # nets over, most on met3 side area at 1.3 times the ratio (a few at up to 6 times on pins
-  # without a diode), so the margin is 30%.
-  if {[check_antennas -report_file $route_dir/antenna_detail_1.rpt]} {
-    with_far_nets_open {
-      repair_antennas $diode_master -iterations 1 -ratio_margin 30
-    }
-    detailed_route -output_drc $drc_report \
-      -droute_end_iter 64 -verbose 1
-  }
+  # Antennas that detailed routing left are checked and reported here and repaired in the ECO,
+  # beside their pins, with only the nets touched rerouted. A round of repair_antennas here cost
+  # a pass of the router over the whole layout: in run 16, 683 diodes for 175 nets, then a
+  # reroute from 22,324 markers that took about two of the stage's 3 hours 47 minutes and still
+  # left 23 nets.
   set antenna_count [check_antennas -report_file $route_dir/antenna.rpt]
 
   set markers 0
