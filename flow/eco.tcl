@@ -87,27 +87,29 @@ proc hand_over {resume} {
 # Routing of a round from resume (route: the nets that lost their wires; antennas: the route
 # after the antenna diodes), then fill
 proc route_round {resume} {
-  global target_dir diode_master filler_masters platform_dir
+  global target_dir filler_masters platform_dir antenna_passes
   set drc_report $target_dir/drc.rpt
-  if {$resume eq "route"} {
-    eco_route $drc_report route
-    # Antennas are checked and reported, not repaired: a round of diodes costs a pass of the
-    # router over the whole layout, and in run 19 the setup round's, from 2,364 markers, was
-    # still at 76 after 40 minutes and three more iterations.
-    set antennas [check_antennas -report_file $target_dir/antenna.rpt]
-    if {$antennas > 0 && $::antenna_round} {
-      record "ECO antennas before repair: $antennas nets"
-      with_far_nets_open {
-        repair_antennas $diode_master -iterations 1 -ratio_margin 10
-      }
-      eco_route $drc_report antennas
+  eco_route $drc_report $resume
+  # Antennas left after the round's route: up to antenna_passes local passes, each with diodes
+  # and buffers beside the pins (repair_antennas_beside) and a reroute of only the nets that
+  # they join. A whole-net reroute can move a violation to another gate of the same net (run
+  # 22's trials: 15 of 175 nets still over after one pass, most at a gate other than the one
+  # repaired), hence diodes at every gate of a small net and more than one pass. The ECO's
+  # earlier antenna round, repair_antennas over the whole layout, stalled at 76 and 164
+  # markers in runs 19 and 20.
+  set pass [expr {[regexp {^antennas(\d+)$} $resume -> done] ? $done : 0}]
+  while {1} {
+    set violations [antenna_violations $target_dir/antenna.rpt]
+    if {![dict size $violations] || $pass >= $antenna_passes} {
+      break
     }
-  } else {
-    eco_route $drc_report antennas
+    incr pass
+    record "Antenna pass $pass: [dict size $violations] nets"
+    antenna_pass $violations
+    eco_route $drc_report antennas$pass
   }
-  set antennas [check_antennas -report_file $target_dir/antenna.rpt]
   set markers [expr {[file exists $drc_report] ? [regexp -all -line {^violation type} [read [open $drc_report]]] : 0}]
-  record "ECO routing: $markers router DRC markers, $antennas antenna violations"
+  record "ECO routing: $markers router DRC markers, [dict size $violations] antenna violations"
 
   filler_placement $filler_masters
   check_placement -verbose
@@ -115,10 +117,65 @@ proc route_round {resume} {
   density_fill -rules $platform_dir/fill.json
 }
 
+# One local antenna pass on the routed database: new cells beside the pins, legalized with
+# every other cell locked, and only the nets of new cells lose their wires
+proc antenna_pass {violations} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  global_route -start_incremental
+  lassign [repair_antennas_beside $violations] diodes buffers
+  record "Antenna pass: $diodes diodes and $buffers buffers"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set legalized 0
+  foreach bound {{10 6} {40 22}} {
+    if {![catch {detailed_placement -max_displacement $bound} message]} {
+      record "Legalization within $bound um"
+      set legalized 1
+      break
+    }
+    record "Legalization within $bound um failed ($message)"
+  }
+  if {!$legalized} {
+    detailed_placement
+    record "Legalization without a bound"
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  record "Antenna pass: [dict size $touched] nets rerouted"
+  global_route -end_incremental -allow_congestion
+}
+
 # After a sizing pass: every cell with a new master keeps it if it fits in its row, with no
 # other cell moved, at its place or shifted by at most max_sites sites; else it takes its old
-# master back. Returns both lists of cells.
-proc fit_in_place {before max_sites} {
+# master back (or, with restore 0, keeps the new one where it stands). Returns both lists.
+proc fit_in_place {before max_sites {restore 1}} {
   set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
@@ -199,7 +256,9 @@ proc fit_in_place {before max_sites} {
       $inst setLocation $place $y
       lappend fitted $inst
     } else {
-      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+      if {$restore} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+      }
       set place $x
       lappend restored $inst
     }
@@ -293,6 +352,451 @@ proc size_for_slew {before max_sites} {
   return $resized
 }
 
+# Antenna violations of the routed layout, from check_antennas: for each net, its violating pins,
+# each with its worst ratio and the ratio required. A report that does not parse stops the round.
+proc antenna_violations {report_file} {
+  set count [check_antennas -report_file $report_file]
+  set violations {}
+  set channel [open $report_file]
+  set net ""
+  set pin ""
+  set ratio ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {(?:Partial|Cumulative) area ratio:\s+([\d.]+)} $line -> ratio]} {
+      continue
+    }
+    if {[regexp {Required ratio:\s+([\d.]+).*\(VIOLATED\)} $line -> required]} {
+      if {$net eq "" || $pin eq "" || $ratio eq ""} {
+        error "antenna report $report_file: a violation without its net, pin or ratio: $line"
+      }
+      set factor [expr {$ratio / $required}]
+      if {![dict exists $violations $net $pin] || [lindex [dict get $violations $net $pin] 2] < $factor} {
+        dict set violations $net $pin [list $ratio $required $factor]
+      }
+    }
+  }
+  close $channel
+  if {[dict size $violations] != $count} {
+    error "antenna report $report_file: [dict size $violations] nets read, check_antennas counted $count"
+  }
+  return $violations
+}
+
+# Each net over an antenna ratio gets, beside its violating pins, one diode where one diode lifts
+# the limit far enough (the kit's side-area limit goes from 400 to about 2,600 with a diode that
+# the wire reaches on the layer checked; a diode elsewhere on the net may not count, and run 16's
+# final layout has nets at 500 to 800 with diodes), else a buffer in front of those pins, whose input gate (buf_8: 0.74 um2,
+# against 0.06 for an SRAM input and 0.16 for a register's D) takes the long wire and the net's
+# diodes, while the pins keep a short stub. In run 16, the route stage's repair put up to 25
+# diodes on one far-side net and left its ratio over, and the diodes broke the slew limit.
+set one_diode_ratio 2400
+set antenna_buffer sky130_fd_sc_hd__buf_8
+set antenna_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set max_net_diodes 8
+set eco_diode_count 0
+set eco_antenna_buffer_count 0
+proc repair_antennas_beside {violations} {
+  global diode_master one_diode_ratio antenna_buffer antenna_clock_buffer max_net_diodes
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set diodes 0
+  set buffers 0
+  set index 0
+  # Diode names go on from the highest in the database, so that rounds and sessions add to them
+  set ::eco_diode_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^eco_antenna_diode_(\d+)$} [$inst getName] -> number] && $number > $::eco_diode_count} {
+      set ::eco_diode_count $number
+    }
+  }
+  dict for {net_name pins} $violations {
+    incr index
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "antenna repair: no net $net_name"
+    }
+    set has_diode 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $diode_master} {
+        set has_diode 1
+      }
+    }
+    set worst 0.0
+    set iterms {}
+    set x 0
+    set y 0
+    dict for {pin value} $pins {
+      set worst [expr {max($worst, [lindex $value 0])}]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "antenna repair: no cell for pin $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      lappend iterms $iterm
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        lassign [$inst getLocation] pin_x pin_y
+      }
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    if {$worst < $one_diode_ratio} {
+      # A diode beside each gate of the net, up to max_net_diodes, else beside the violating
+      # pins only: the reroute may join the long wire to any gate of the net first
+      set gates {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_master} {
+          lappend gates $iterm
+        }
+      }
+      if {[llength $gates] > $max_net_diodes} {
+        set gates $iterms
+      }
+      foreach iterm $gates {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] pin_x pin_y
+        }
+        set diode [odb::dbInst_create $block [$db findMaster $diode_master] eco_antenna_diode_[incr ::eco_diode_count]]
+        $diode setLocation $pin_x $pin_y
+        $diode setPlacementStatus PLACED
+        with_far_nets_open {
+          [$diode findITerm DIODE] connect $net
+        }
+        incr diodes
+      }
+      record "Antenna: $net_name, ratio [format %.0f $worst], [llength $gates] diodes"
+    } else {
+      set load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      # On a clock net (driven by a clock buffer or gate) the buffer is a clock buffer
+      set cell $antenna_buffer
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [[[$iterm getInst] getMaster] getName]]} {
+          set cell $antenna_clock_buffer
+        }
+      }
+      with_far_nets_open {
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $load_pins 0]] \
+          -load_pins $load_pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_antenna_buffer_[incr ::eco_antenna_buffer_count] -net_name eco_antenna_net_$::eco_antenna_buffer_count
+      }
+      # The long wire now ends at the buffer's input, which has no diffusion of its own: a diode
+      # beside it (run 22's trials: 4 of 20 buffered nets at 429 to 997 without one)
+      set diode [odb::dbInst_create $block [$db findMaster $diode_master] eco_antenna_diode_[incr ::eco_diode_count]]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      with_far_nets_open {
+        [$diode findITerm DIODE] connect $net
+      }
+      incr diodes
+      incr buffers
+      record "Antenna: $net_name, ratio [format %.0f $worst][expr {$has_diode ? " with diodes" : ""}], a [string map {sky130_fd_sc_hd__ ""} $cell] before [llength $load_pins] pins and a diode"
+    }
+  }
+  return [list $diodes $buffers]
+}
+
+# Register clock pins far from their leaf driver move to a sibling leaf driver (same input net,
+# so the same path from the root) that stands much nearer. In run 21 the 8 clock pins over the
+# sign-off's 150 ps at tt were all on one leaf of lane 0's configuration clock, whose sinks
+# included one register 324 um and one 240 um from the driver, each beside another leaf of that
+# net. Returns the nets whose pins changed.
+set far_sink_distance 200
+proc move_far_clock_sinks {} {
+  global far_sink_distance
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $far_sink_distance]
+  set moves {}
+  foreach driver [$block getInsts] {
+    if {![string match *clkbuf* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set net [[$driver findITerm X] getNet]
+    set input [[$driver findITerm A] getNet]
+    if {$net eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set siblings {}
+    foreach iterm [$input getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $driver && [string match *clkbuf* [[$other getMaster] getName]]
+          && [[$iterm getMTerm] getName] eq "A" && [[$other findITerm X] getNet] ne "NULL"} {
+        lappend siblings $other
+      }
+    }
+    if {![llength $siblings]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![[$sink getMaster] isSequential]} {
+        continue
+      }
+      lassign [$sink getLocation] sx sy
+      set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+      if {$distance <= $limit} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other $siblings {
+        lassign [$other getLocation] ox oy
+        set other_distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne "" && 2 * $best_distance < $distance} {
+        lappend moves [list $iterm $net [[$best findITerm X] getNet] $distance $best_distance]
+      }
+    }
+  }
+  set touched {}
+  foreach move $moves {
+    lassign $move iterm from to distance best_distance
+    $iterm disconnect
+    $iterm connect $to
+    dict set touched [$from getName] $from
+    dict set touched [$to getName] $to
+    record "Clock sink [[$iterm getInst] getName] from [$from getName] ([format %.0f [ord::dbu_to_microns $distance]] um) to [$to getName] ([format %.0f [ord::dbu_to_microns $best_distance]] um)"
+  }
+  return $touched
+}
+
+# Nets whose pins stay over their slew limit after sizing get a repeater halfway between their
+# driver and their loads (run 21: a buf_6 driving a far-side register and 25 diodes about 700 um
+# away, 1.03 ns at ss, with no room for a larger size)
+set repeater_cell sky130_fd_sc_hd__buf_8
+proc repeat_slow_nets {} {
+  global repeater_cell
+  set count 0
+  dict for {driver names} [slew_drivers] {
+    set output ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] lx ly
+        incr x $lx
+        incr y $ly
+        incr loads
+      }
+    }
+    lassign [$driver getLocation] dx dy
+    set mx [expr {($dx + $x / $loads) / 2}]
+    set my [expr {($dy + $y / $loads) / 2}]
+    incr count
+    with_far_nets_open {
+      insert_buffer -buffer_cell $repeater_cell \
+        -net [get_nets -of_objects [get_pins [$driver getName]/[[$output getMTerm] getName]]] \
+        -location [list [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]] \
+        -buffer_name eco_slew_repeater_$count -net_name eco_slew_net_$count
+    }
+    record "Slew: [$net getName] ([llength $names] pins over) gets a repeater at ([format %.0f [ord::dbu_to_microns $mx]], [format %.0f [ord::dbu_to_microns $my]]) um"
+  }
+  return $count
+}
+
+# Useful skew behind clock gates: where a failing setup endpoint is a register behind a clock
+# gate, and every register behind that gate launches paths with at least skew_launch_margin of
+# setup slack, a clock buffer after the gate delays the whole branch. In run 21 the worst
+# endpoints were lane 1's CRC term registers, behind the lane's CRC step gate, whose clock came
+# about 0.58 ns (ss, with derates) before the launch clock from the register tree; the step
+# registers' worst launch slack was 1.12 ns (lane 1) and 1.73 ns (lane 0), and their worst hold
+# slack at ff 0.55 and 0.35 ns. The hold round repairs any hold miss it brings.
+set skew_cell sky130_fd_sc_hd__clkbuf_2
+set skew_launch_margin 0.5
+proc clock_gate_of {inst} {
+  # Walks back from a register through clock buffers to the clock gate that drives them, if any
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$iterm ne "NULL" && $depth < 12} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lclkp* $master]} {
+      return $driver
+    }
+    if {![regexp {clkbuf|clkdlybuf} $master]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {clkbuf|clkdlybuf} [$master getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$master isSequential]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+proc delay_gated_branches {} {
+  global skew_cell skew_launch_margin corner
+  set block [ord::get_db_block]
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$pin eq "NULL" || [catch {$pin getInst} inst]} {
+      continue
+    }
+    set gate [clock_gate_of $inst]
+    if {$gate ne ""} {
+      dict set gates [$gate getName] $gate
+    }
+  }
+  set delayed 0
+  dict for {name gate} $gates {
+    set registers [gated_registers $gate]
+    set launch 1e9
+    foreach register $registers {
+      foreach iterm [$register getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set slack [get_property [get_pins [$register getName]/[[$iterm getMTerm] getName]] slack_max]
+          set launch [expr {min($launch, $slack)}]
+        }
+      }
+    }
+    if {$launch < $skew_launch_margin} {
+      record "Skew: $name, [llength $registers] registers, launch slack [format %.3f $launch] ns, not delayed"
+      continue
+    }
+    incr delayed
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects [get_pins $name/GCLK]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_skew_buffer_$delayed -net_name eco_skew_net_$delayed
+    record "Skew: $name, [llength $registers] registers, launch slack [format %.3f $launch] ns, delayed by a [string map {sky130_fd_sc_hd__ ""} $skew_cell]"
+  }
+  return $delayed
+}
+
+# Useful skew at a leaf: the clock buffer that drives a failing endpoint's clock pin, with no
+# gate behind it, takes a smaller size of its family where that raises the worse of its
+# registers' setup slack at D and their launch slack, with its clock pins' slew at ss within
+# leaf_slew_limit (0.18 ns at ss, for the sign-off's 150 ps at tt). In run 21 the header loop's
+# leaf 2 had -0.061 ns at D and 0.112 ns of launch slack, and leaf 3, which launches into it,
+# -0.061 and +0.103.
+set leaf_slew_limit 0.18
+proc leaf_score {leaf} {
+  set score 1e9
+  set slew 0.0
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    set register [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$register getMaster] isSequential]} {
+      continue
+    }
+    set name [$register getName]
+    set slew [expr {max($slew, [get_property [get_pins $name/[[$iterm getMTerm] getName]] slew_max])}]
+    if {[$register findITerm D] ne "NULL"} {
+      set score [expr {min($score, [get_property [get_pins $name/D] slack_max])}]
+    }
+    foreach output [$register getITerms] {
+      if {[$output isOutputSignal]} {
+        set score [expr {min($score, [get_property [get_pins $name/[[$output getMTerm] getName]] slack_max])}]
+      }
+    }
+  }
+  return [list $score $slew]
+}
+proc tune_leaf_skew {} {
+  global leaf_slew_limit corner
+  set db [ord::get_db]
+  set leaves {}
+  foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$pin eq "NULL" || [catch {$pin getInst} inst] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match *clkbuf_* [[[$iterm getInst] getMaster] getName]]
+          && [clock_gate_of $inst] eq ""} {
+        dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set resized 0
+  dict for {name leaf} $leaves {
+    set old [[$leaf getMaster] getName]
+    if {![regexp {^(.*clkbuf)_(\d+)$} $old -> family size]} {
+      continue
+    }
+    lassign [leaf_score $leaf] best slew
+    set start $best
+    set best_master $old
+    foreach smaller {8 4 2 1} {
+      if {$smaller >= $size} {
+        continue
+      }
+      set master [$db findMaster ${family}_$smaller]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $leaf swapMaster $master
+      lassign [leaf_score $leaf] score slew
+      if {$slew > $leaf_slew_limit} {
+        break
+      }
+      if {$score > $best} {
+        set best $score
+        set best_master ${family}_$smaller
+      }
+    }
+    $leaf swapMaster [$db findMaster $best_master]
+    if {$best_master ne $old} {
+      incr resized
+    }
+    record "Leaf skew: $name $old -> $best_master, worst of its registers' D and launch slack [format %.3f $start] -> [format %.3f $best] ns"
+  }
+  return $resized
+}
+
 proc violations {} {
   global path_delay corner
   llength [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 1 -slack_max 0]
@@ -302,6 +806,8 @@ if {$resume eq ""} {
   record "ECO round for $step at [dict get $corner_names $corner], before: [design_counts]"
   record "[expr {$step eq "setup" ? "Setup" : "Hold"}]\n[slack_table $path_delay $corner]"
   record "Electrical violations: [electrical_counts]"
+  set antenna_before [antenna_violations $target_dir/antenna_before.rpt]
+  record "Antenna violations: [dict size $antenna_before] nets"
 }
 
 # The setup round only sizes cells, each in place. In run 09, sizing together with buffering
@@ -318,8 +824,12 @@ if {$resume eq ""} {
 set size_for_setup 1
 set fit_sites 8
 set slew_fit_sites 20
-set antenna_round 0
+set antenna_passes 2
 set size_passes 3
+set room_window 10
+# Sizing aims above zero: in run 21 sign-off read setup 15 ps worse than the ECO's estimate
+# before its reroute (-0.062 against -0.047 ns)
+set setup_margin 0.03
 #
 # The hold round's margin is smaller than the flow's, since the parasitics are extracted. At the
 # flow's 0.12 ns, run 13's hold round put in 2,161 buffers for 2 endpoints at -0.039 ns, and
@@ -329,7 +839,7 @@ if {$resume ne ""} {
   route_round $resume
 } elseif {$step eq "setup" && !$size_for_setup} {
   record "Setup repair is not run on the routed layout."
-} elseif {![violations] && ($step ne "setup" || ![sta::max_slew_violation_count])} {
+} elseif {![violations] && ($step ne "setup" || ![sta::max_slew_violation_count]) && ![dict size $antenna_before]} {
   record "Nothing to repair in this round."
 } else {
   # Room for new cells
@@ -344,10 +854,20 @@ if {$resume ne ""} {
   }
 
   global_route -start_incremental
+  set moved_clock_nets {}
+  set crowded {}
+  if {$step eq "setup"} {
+    set moved_clock_nets [move_far_clock_sinks]
+    record "Clock sinks moved to a nearer leaf: [expr {[dict size $moved_clock_nets] ? "see above" : "none"}]"
+    record "Gated branches delayed: [delay_gated_branches]"
+  }
+  # Antennas first, so that the timing repair sees the buffers they bring
+  lassign [repair_antennas_beside $antenna_before] diodes buffers
+  record "Antenna repair: $diodes diodes and $buffers buffers for [dict size $antenna_before] nets"
   if {$step eq "setup"} {
     set kept_size {}
     for {set pass 1} {$pass <= $size_passes} {incr pass} {
-      repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
+      repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin $setup_margin \
         -repair_tns 100 -max_passes 5
       lassign [fit_in_place $before $fit_sites] fitted restored
       record "Sizing pass $pass: [llength $fitted] resized cells in all fit in place, [llength $restored] take their old size back"
@@ -362,16 +882,34 @@ if {$resume ne ""} {
     foreach inst $kept_size {
       $inst setDoNotTouch 0
     }
+    record "Leaf drivers resized for skew: [tune_leaf_skew]"
     record "After sizing for setup\n[slack_table $path_delay $corner]\nElectrical violations: [electrical_counts]"
     # Then the drivers of pins over their slew limit, which may move further (run 16's final
     # layout: 77 pins on 21 drivers, 17 of them far-side registers on SRAM address pins and 3
     # buffers on nets with many antenna diodes; at 20 sites 20 drivers fitted a larger size)
     set resized [size_for_slew $before $slew_fit_sites]
     record "Sizing for slew: $resized cells resized"
+    set repeaters [repeat_slow_nets]
+    record "Repeaters for slew: $repeaters"
+    # Last, a sizing pass whose cells keep their new size where they do not fit; their
+    # neighbours within room_window may then move in legalization. In run 21's layout and in
+    # trials on run 16's, the passes above left 2 to 7 endpoints at -0.02 to -0.05 ns, with 2 to
+    # 9 cells a pass taking their old size back for want of room.
+    if {[violations]} {
+      repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin $setup_margin \
+        -repair_tns 100 -max_passes 5
+      lassign [fit_in_place $before $fit_sites 0] fitted crowded
+      record "Sizing with room made: [llength $crowded] resized cells do not fit in place\n[slack_table $path_delay $corner]"
+    }
   } else {
     repair_timing -hold -hold_margin 0.05
   }
   record "After repair\n[slack_table $path_delay $corner]\nElectrical violations: [electrical_counts]"
+  if {[violations]} {
+    sta::redirect_string_begin
+    report_checks -path_delay $path_delay -group_path_count 1 -slack_max 0 -fields {fanout cap slew} -digits 3
+    record "Worst path left before the reroute:\n[sta::redirect_string_end]"
+  }
 
   # npc spacing
   # The kit's DRC deck flags npc.2 where an and2_0 abuts an o21ai_0 or a decap_12 on its left
@@ -398,11 +936,30 @@ if {$resume ne ""} {
   record "npc spacing: [dict size $npc_moves] and2_0 cells move away from an o21ai_0 or decap_12"
   set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
-  # Only new and resized cells may move in legalization
+  # Only new and resized cells, and the neighbours of resized cells that did not fit in place,
+  # may move in legalization
+  set room {}
+  set window [ord::microns_to_dbu $room_window]
+  if {$step eq "setup" && [llength $crowded]} {
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach cell $crowded {
+        set other [$cell getBBox]
+        if {[$box xMax] > [$other xMin] - $window && [$box xMin] < [$other xMax] + $window
+            && [$box yMax] > [$other yMin] - $row_height && [$box yMin] < [$other yMax] + $row_height} {
+          dict set room [$inst getName] 1
+          break
+        }
+      }
+    }
+    record "Cells free to move beside the crowded ones: [dict size $room]"
+  }
   set unchanged {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $npc_moves $name]} {
+    if {[dict exists $npc_moves $name] || ([dict exists $room $name] && [$inst getPlacementStatus] eq "PLACED")} {
       continue
     }
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
@@ -450,6 +1007,7 @@ if {$resume ne ""} {
       }
     }
   }
+  set touched [dict merge $touched $moved_clock_nets]
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
