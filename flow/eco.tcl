@@ -458,7 +458,16 @@ proc repair_antennas_beside {violations} {
           lappend gates $iterm
         }
       }
-      if {[llength $gates] > $max_net_diodes} {
+      # On a clock net only beside the violating pins: each diode's load and the net's new
+      # route move the clock (run 22's trials: lane 0's configuration clock root, with 8 diodes
+      # and rerouted, came 0.08 ns later at ff and hold failed behind it)
+      set clock_net 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [[[$iterm getInst] getMaster] getName]]} {
+          set clock_net 1
+        }
+      }
+      if {$clock_net || [llength $gates] > $max_net_diodes} {
         set gates $iterms
       }
       foreach iterm $gates {
@@ -539,7 +548,11 @@ proc move_far_clock_sinks {} {
     lassign [$driver getLocation] dx dy
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![[$sink getMaster] isSequential]} {
+      # Registers only: a clock gate heads a branch that the tree balanced as a whole (run 22's
+      # trials moved the payload queue's read gate, and hold at ff then failed on paths out of
+      # its registers)
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![[$sink getMaster] isSequential]
+          || [string match *lclkp* [[$sink getMaster] getName]]} {
         continue
       }
       lassign [$sink getLocation] sx sy
@@ -797,6 +810,30 @@ proc tune_leaf_skew {} {
   return $resized
 }
 
+# Hold endpoints that repair_timing leaves failing (RSZ-0064; run 22's trials: 7 scan-data and
+# data pins at up to -0.079 ns at ff) each get a delay cell before the pin
+set hold_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+proc delay_hold_endpoints {} {
+  global hold_delay_cell corner
+  set count 0
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [catch {$db_pin getInst} inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    incr count
+    with_far_nets_open {
+      insert_buffer -buffer_cell $hold_delay_cell -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_delay_$count -net_name eco_hold_delay_net_$count
+    }
+    record "Hold: [get_full_name $pin] at [format %.3f [get_property $path slack]] ns gets a [string map {sky130_fd_sc_hd__ ""} $hold_delay_cell]"
+  }
+  return $count
+}
+
 proc violations {} {
   global path_delay corner
   llength [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 1 -slack_max 0]
@@ -903,6 +940,7 @@ if {$resume ne ""} {
     }
   } else {
     repair_timing -hold -hold_margin 0.05
+    record "Delay cells before hold endpoints that repair_timing left: [delay_hold_endpoints]"
   }
   record "After repair\n[slack_table $path_delay $corner]\nElectrical violations: [electrical_counts]"
   if {[violations]} {
