@@ -584,20 +584,61 @@ Global routing keeps a share of each low layer free for the detailed router
 the global routes, after the tree is balanced once more, and shift-mode hold
 with it. Antenna diodes go in at global route, five rounds of
 ``repair_antennas`` with a 30% margin, where each round reroutes only the nets
-it touched. The same repair after detailed routing cost a full detailed
-reroute per round, and in run 13 a round of 5,831 diodes had not rerouted in
-two hours. With about 9,000 diodes in place the first detailed route takes
-about twice as long (75 minutes at 8 threads in run 14), and one more round
-after it repairs the nets that the global routes underestimated. That round
-is followed by a pass of the detailed router over the whole layout (71
-minutes in run 14, about two hours in run 16). Unrouting only the nets of the
-cells that the round adds or moves reached 0 markers in 40 minutes in a trial
-on run 15's layout, but in run 17 it started from 22,135 markers and stood at
-38 after 25 iterations, so the flow keeps the whole pass. Decap goes in
-after the diodes. The diodes sit on the long nets, and on run 15's global
-routes they put 734 pins over the 1.0 ns slew limit at ss and cost 0.21 ns of
-setup, so a step of its own repairs slew and capacitance once more before
-detailed routing (run 16 is the first run with it).
+it touched. The diodes sit on the long nets, and on run 15's global routes
+they put 734 pins over the 1.0 ns slew limit at ss and cost 0.21 ns of setup,
+so a step of its own repairs slew and capacitance once more before detailed
+routing (run 16 is the first run with it). Decap goes in after the diodes.
+
+With about 9,000 diodes in place the first detailed route takes 87 to 103
+minutes at 8 threads (runs 16 and 22) and leaves about 175 nets over an
+antenna ratio, mostly where the global routes underestimated a net. Up to run
+21 a round of ``repair_antennas`` followed in the route stage; it cost a pass
+of the detailed router over the whole layout (71 minutes in run 14, about two
+hours in run 16) and still left 23 nets in run 16. Since run 22 the route
+stage only checks and reports antennas, and the ECO repairs them beside their
+pins (see below), rerouting only the nets it touches.
+
+ECO
+---
+
+The ECO works on the extracted final layout in two rounds, setup at ss and
+hold at ff, each in sessions of one corner. Every change keeps the rest of the
+layout in place: cells that the round does not add or resize are locked in
+legalization, and only the nets whose pins changed or moved lose their wires.
+A route that stops on a pin without access (DRT-1231) goes on in a new
+session, where it converges.
+
+The setup round, in order:
+
+- register clock pins more than 200 um from their leaf driver move to a
+  sibling leaf (same input net) at under half the distance; clock gates stay
+  where the tree put them;
+- useful skew behind clock gates: a gate whose registers hold failing
+  endpoints, and launch with at least 0.5 ns of slack, gets a ``clkbuf_2``
+  after it. In run 21 lane 1's CRC term registers, behind the CRC step gate,
+  were clocked about 0.58 ns (ss, derated) before their launch registers;
+  the step registers' worst launch slack was 1.12 ns and their worst hold
+  slack at ff 0.55 ns;
+- antennas: a diode beside every gate of a net with at most 8 gates (only
+  beside the violating pins on clock nets and larger nets) where one diode
+  lifts the limit far enough (ratio under 2,400: the kit's side-area limit
+  rises from 400 to about 2,600 with a diode), else a buffer (``buf_8``, or
+  ``clkbuf_8`` on a clock net) with a diode before the violating pins, whose
+  input gate takes the long wire;
+- sizing in place for setup, aiming at +0.03 ns;
+- useful skew at a leaf: the leaf driver of a failing endpoint takes a
+  smaller size where that raises the worse of its registers' D and launch
+  slack, with their clock slew at ss within 0.18 ns (run 21: the header
+  loop's leaf 2 had -0.061 ns at D and 0.112 ns of launch slack);
+- drivers of pins over their slew limit take a larger size where it fits
+  within 20 sites, and a net still over gets a repeater halfway between its
+  driver and its loads.
+
+The hold round repairs hold at ff with a 0.05 ns margin and puts a delay cell
+before each endpoint that ``repair_timing`` leaves failing (RSZ-0064). After
+each round's route, up to two local antenna passes repair what the route left
+beside the pins again, since a whole-net reroute can move a violation to
+another gate of the same net.
 
 Size
 ----

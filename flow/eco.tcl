@@ -169,7 +169,7 @@ proc antenna_pass {violations} {
     }
   }
   record "Antenna pass: [dict size $touched] nets rerouted"
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_iterations 0
 }
 
 # After a sizing pass: every cell with a new master keeps it if it fits in its row, with no
@@ -1053,7 +1053,13 @@ if {$resume ne ""} {
   }
   record "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 
-  global_route -end_incremental -allow_congestion -congestion_report_file $target_dir/congestion.rpt
+  # No rip-up for overflow in the incremental global route: in run 22's first ECO the router
+  # took the rerouted nets round the crowded band (lane 1's beat_data[14]: guides over 300 um
+  # of height for pins within 60 um, 93 -> 262 fF), which cost 0.82 ns of setup and put 198
+  # pins over the slew limit. Left on their direct routes, the nets take the tracks they had,
+  # and the detailed router resolves the overflow locally.
+  global_route -end_incremental -allow_congestion -congestion_iterations 0 \
+    -congestion_report_file $target_dir/congestion.rpt
   route_round route
 }
 
