@@ -117,6 +117,41 @@ proc route_round {resume} {
   density_fill -rules $platform_dir/fill.json
 }
 
+# Legalization of the cells left movable: within 10 um across and two rows if they can, else
+# within 40 um and eight rows, else anywhere, and the report says which
+proc legalize_bounded {} {
+  foreach bound {{10 6} {40 22}} {
+    if {![catch {detailed_placement -max_displacement $bound} message]} {
+      record "Legalization within $bound um"
+      return
+    }
+    record "Legalization within $bound um failed ($message)"
+  }
+  detailed_placement
+  record "Legalization without a bound"
+}
+
+# The signal nets of the given cells, by name, and the removal of their wires
+proc signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+proc unroute {nets} {
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # One local antenna pass on the routed database: new cells beside the pins, legalized with
 # every other cell locked, and only the nets of new cells lose their wires
 proc antenna_pass {violations} {
@@ -135,39 +170,18 @@ proc antenna_pass {violations} {
       lappend locked $inst
     }
   }
-  set legalized 0
-  foreach bound {{10 6} {40 22}} {
-    if {![catch {detailed_placement -max_displacement $bound} message]} {
-      record "Legalization within $bound um"
-      set legalized 1
-      break
-    }
-    record "Legalization within $bound um failed ($message)"
-  }
-  if {!$legalized} {
-    detailed_placement
-    record "Legalization without a bound"
-  }
+  legalize_bounded
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set touched {}
+  set added {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
     }
   }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  set touched [signal_nets $added]
+  unroute $touched
   record "Antenna pass: [dict size $touched] nets rerouted"
   global_route -end_incremental -allow_congestion -congestion_iterations 0
 }
@@ -401,6 +415,28 @@ set antenna_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set max_net_diodes 8
 set eco_diode_count 0
 set eco_antenna_buffer_count 0
+# A net driven by a clock buffer or clock gate
+proc is_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A diode at a place, on a net (far-side nets are kept from changes otherwise)
+proc add_diode {net x y} {
+  global diode_master
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_master] eco_antenna_diode_[incr ::eco_diode_count]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  with_far_nets_open {
+    [$diode findITerm DIODE] connect $net
+  }
+}
+
 proc repair_antennas_beside {violations} {
   global diode_master one_diode_ratio antenna_buffer antenna_clock_buffer max_net_diodes
   set block [ord::get_db_block]
@@ -461,13 +497,7 @@ proc repair_antennas_beside {violations} {
       # On a clock net only beside the violating pins: each diode's load and the net's new
       # route move the clock (run 22's trials: lane 0's configuration clock root, with 8 diodes
       # and rerouted, came 0.08 ns later at ff and hold failed behind it)
-      set clock_net 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [[[$iterm getInst] getMaster] getName]]} {
-          set clock_net 1
-        }
-      }
-      if {$clock_net || [llength $gates] > $max_net_diodes} {
+      if {[is_clock_net $net] || [llength $gates] > $max_net_diodes} {
         set gates $iterms
       }
       foreach iterm $gates {
@@ -475,24 +505,14 @@ proc repair_antennas_beside {violations} {
         if {!$found} {
           lassign [[$iterm getInst] getLocation] pin_x pin_y
         }
-        set diode [odb::dbInst_create $block [$db findMaster $diode_master] eco_antenna_diode_[incr ::eco_diode_count]]
-        $diode setLocation $pin_x $pin_y
-        $diode setPlacementStatus PLACED
-        with_far_nets_open {
-          [$diode findITerm DIODE] connect $net
-        }
+        add_diode $net $pin_x $pin_y
         incr diodes
       }
       record "Antenna: $net_name, ratio [format %.0f $worst], [llength $gates] diodes"
     } else {
       set load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
       # On a clock net (driven by a clock buffer or gate) the buffer is a clock buffer
-      set cell $antenna_buffer
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {clkbuf|clkdlybuf|clkinv|lclkp} [[[$iterm getInst] getMaster] getName]]} {
-          set cell $antenna_clock_buffer
-        }
-      }
+      set cell [expr {[is_clock_net $net] ? $antenna_clock_buffer : $antenna_buffer}]
       with_far_nets_open {
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $load_pins 0]] \
           -load_pins $load_pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -500,12 +520,7 @@ proc repair_antennas_beside {violations} {
       }
       # The long wire now ends at the buffer's input, which has no diffusion of its own: a diode
       # beside it (run 22's trials: 4 of 20 buffered nets at 429 to 997 without one)
-      set diode [odb::dbInst_create $block [$db findMaster $diode_master] eco_antenna_diode_[incr ::eco_diode_count]]
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      with_far_nets_open {
-        [$diode findITerm DIODE] connect $net
-      }
+      add_diode $net $x $y
       incr diodes
       incr buffers
       record "Antenna: $net_name, ratio [format %.0f $worst][expr {$has_diode ? " with diodes" : ""}], a [string map {sky130_fd_sc_hd__ ""} $cell] before [llength $load_pins] pins and a diode"
@@ -1011,19 +1026,7 @@ if {$resume ne ""} {
   # within 10 um across and two rows if they can, else within 40 um and eight rows, else anywhere,
   # and the report says which. On run 09's layout the first bound left 295 of 917 cells unplaced,
   # and unbounded legalization moved one by 156 um.
-  set legalized 0
-  foreach bound {{10 6} {40 22}} {
-    if {![catch {detailed_placement -max_displacement $bound} message]} {
-      record "Legalization within $bound um"
-      set legalized 1
-      break
-    }
-    record "Legalization within $bound um failed ($message)"
-  }
-  if {!$legalized} {
-    detailed_placement
-    record "Legalization without a bound"
-  }
+  legalize_bounded
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
@@ -1031,26 +1034,16 @@ if {$resume ne ""} {
   set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 0
 
   # Every net whose pins changed or moved loses its wires, so the router redoes it whole
-  set touched {}
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
     }
   }
-  set touched [dict merge $touched $moved_clock_nets]
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  set touched [dict merge [signal_nets $changed] $moved_clock_nets]
+  unroute $touched
   record "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 
   # No rip-up for overflow in the incremental global route: in run 22's first ECO the router
