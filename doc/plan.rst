@@ -640,6 +640,15 @@ each round's route, up to two local antenna passes repair what the route left
 beside the pins again, since a whole-net reroute can move a violation to
 another gate of the same net.
 
+Open (run 22): the rounds' reroute can send a net far round the crowded band.
+In run 22 about 30 of the 289 nets rerouted by the setup round came out
+longer by half or more (lane 1's ``beat_data[14]``: 93 to 262 fF, its wire
+spread over 290 um of height for pins within 60 um), which cost 0.8 ns of
+setup and put 190 pins over the slew limit at ss, against +0.015 ns and no
+pin in the round's estimate before its reroute. Running the incremental
+global route without overflow iterations changed nothing, so the detour is
+made by its first routes; the fix is still to be found.
+
 Size
 ----
 

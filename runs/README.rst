@@ -216,6 +216,18 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 281 (run 16)
      - DRC passes; 23 antenna nets (sign-off)
      - 796,541 (after the ECO)
+   * - 22
+     - d699852 to 62ac40d (route stage), ECO at 8fefd23 and 453d1f8 (run from
+       an empty build folder, clone beside the project)
+     - sign-off and own checks
+     - -0.821 (sign-off, extracted); +0.015 in the ECO's estimate before its
+       reroute
+     - -6.839 (sign-off)
+     - passes at every corner in both modes (sign-off)
+     - 281 (global route, as run 16)
+     - route stage 0 markers, 175 antenna nets; after the ECO 0 markers and
+       antenna passes (sign-off)
+     - 796,773 (after the ECO)
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -223,6 +235,7 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``10-rtl-matching.rst``, ``11-floorplan-and-tree-trials.rst``, ``12-new-floorplan-routed.rst``,
 ``13-tree-and-balancing.rst``, ``14-antennas-and-header-loop.rst``, ``15-release-run.rst``,
 ``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``,
-``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``.
+``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``,
+``22-release-run-antennas-in-the-eco.rst``.
 The layout picture,
-``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 16, before the ECO of runs 19 to 21).
+``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 22, before its ECO).

@@ -9,22 +9,30 @@ timeouts go to the safety island as 16-bit events. The block is built in
 sky130hd on an 83.3 MHz core clock, with eight SRAM macros, from SystemVerilog
 RTL through the project's own Yosys and OpenROAD scripts.
 
-![routed layout, run 16 (final stage, before the ECO; flow at 7e516d7), which runs 19 to 21 took through the ECO](runs/layout.png)
+![routed layout, run 22 (final stage, before the ECO; flow at 62ac40d, from an empty build folder)](runs/layout.png)
 
 The block is **not signed off**. Release 1.0 is taken from run 21, the best
-routed database: run 16's final layout (flow at 7e516d7, which main's flow
-equals again up to the final stage) through the ECO of 37d37c6, judged by
-`make signoff` in a copy of run 16's build folder. Its sign-off printed
-`SIGNOFF OPEN gateway_engine (not signed off): 24 passed; open: antenna,
-slack, clocks, electrical`, with drc, lvs, routing,
-rtl, equiv, gatesim, IR and power among the 24 passed.
-The misses: setup at ss by 0.062 ns on 11 of 26,290 endpoints (TNS
--0.362 ns), 26 slew pins at ss (up to 1.033 ns against 1.0, all on one
-buffer's net, 25 of them antenna diode inputs), clock slew at tt on 8 register clock pins (186 ps
-against 150), 23 antenna nets, and the project's clock report (insertion at
-ss over 3.5 ns). Hold passes at every corner in both modes. See the release
-note below for what the release holds and what a rebuild from an empty build
-folder takes.
+routed database: run 16's final layout (flow at 7e516d7) through the ECO of
+37d37c6, judged by `make signoff` in a copy of run 16's build folder. Its
+sign-off printed `SIGNOFF OPEN gateway_engine (not signed off): 24 passed;
+open: antenna, slack, clocks, electrical`, with drc, lvs, routing, rtl,
+equiv, gatesim, IR and power among the 24 passed. The misses: setup at ss by
+0.062 ns on 11 of 26,290 endpoints (TNS -0.362 ns), 26 slew pins at ss (up
+to 1.033 ns against 1.0, all on one buffer's net), clock slew at tt on 8
+register clock pins (186 ps against 150), 23 antenna nets, and the project's
+clock report (insertion at ss over 3.5 ns). Hold passes at every corner in
+both modes. See the release note below.
+
+Main's flow has moved on since the release (run 22, from an empty build
+folder): the route stage no longer runs an antenna round, which took it from
+about six hours to about 2 hours 10 minutes to the final layout, and the ECO
+repairs antennas beside their pins (175 nets to 0 with only the touched nets
+rerouted), moves far clock sinks and adds useful skew. But the ECO's reroute
+sent some nets far round the crowded band, and its layout is worse than run
+21's on setup and slew: run 22's sign-off passed antenna and clocks (clock
+slew at tt) but read setup at ss -0.821 ns on 23 endpoints and 190 slew pins
+at ss. Main's flow therefore does not rebuild release 1.0's layout; see
+Status.
 
 ## Targets and results
 
@@ -33,7 +41,9 @@ Figures from the run and commit named in each row; runs are recorded in
 on run 21's ECO layout: run 16's final layout (flow at 7e516d7, 8 threads,
 clean clone) through the ECO of 37d37c6, in a copy of run 16's build folder
 (see its record). "Run 21 own checks" are the project's checks that
-`make signoff` runs after the sign-off, on the same layout.
+`make signoff` runs after the sign-off, on the same layout. "Run 22
+sign-off" is the same command on main's flow (453d1f8) from an empty build
+folder; it is named where its figure differs from run 21's in kind.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -49,7 +59,7 @@ clean clone) through the ECO of 37d37c6, in a copy of run 16's build folder
 | scan | 8 chains of nearly equal length | 12,898 flops in chains of 1,611 to 1,613, traced on the ECO layout; scan shift passes | run 21 own checks |
 | insertion delay, dividers included | at most 3.5 ns | **5.370 ns** at ss (clk_core), 5.030 (clk_half), 4.946 (clk_qtr), 5.132 (pclk), 5.890 (scan_clk, shift mode); tt and ff pass (tt: clk_core 2.956, scan_clk 3.223 ns) | run 21 own checks (clock report, extracted parasitics) |
 | skew within each domain and at crossing pairs | at most 0.6 ns | passes: within clk_core 0.593 ns at ss (4.777 to 5.370 ns; run 14: 0.742), 0.332 at tt, 0.241 at ff; every crossing pair within 0.324 ns | run 21 own checks (clock report) |
-| clock slew at register pins, tt | 150 ps (sign-off) | **186.44 ps**, 8 of 12,899 pins over, the worst at lane 0's `p_token` registers (run 14: 186.28 ps, 33 pins) | run 21 sign-off |
+| clock slew at register pins, tt | 150 ps (sign-off) | **186.44 ps**, 8 of 12,899 pins over, the worst at lane 0's `p_token` registers (run 14: 186.28 ps, 33 pins); passes in run 22, whose ECO moved the leaf's far registers to nearer leaves | run 21 sign-off; run 22 sign-off |
 | routing | no open, short or rule break | passes | run 21 sign-off |
 | DRC | no violation | passes (the SRAMs as black boxes; density not checked) | run 21 sign-off |
 | LVS | every pin on its net | passes (the SRAMs as black boxes) | run 21 sign-off |
@@ -57,10 +67,10 @@ clean clone) through the ECO of 37d37c6, in a copy of run 16's build folder
 | power, workload at tt | | 127.9 mW, of it 67.5 mW in the SRAMs (an estimate) and 22.8 mW in the clock network | run 21 sign-off |
 | cells | about 37,000 (bar 74,000) | 47,750 synthesized; 72,480 in run 21's ECO layout (796,541 um2), taps, fill and decap aside | run 21 |
 | core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 21 sign-off |
-| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.062 ns** on 11 of 26,290 endpoints (TNS -0.362 ns): lane 1's `c_beat[1]` to its CRC term registers and the container parser's `header_at` registers; tt and ff pass (run 14: -0.512 ns, 59 endpoints) | run 21 sign-off |
+| setup, clk_core, ss 1.60 V 100 C | 0 | **-0.062 ns** on 11 of 26,290 endpoints (TNS -0.362 ns): lane 1's `c_beat[1]` to its CRC term registers and the container parser's `header_at` registers; tt and ff pass (run 14: -0.512 ns, 59 endpoints); run 22: **-0.821 ns** on 23 endpoints, from nets that its ECO's reroute lengthened | run 21 sign-off; run 22 sign-off |
 | hold, functional and shift modes | 0 | passes at ss, tt and ff | run 21 sign-off |
-| slew and capacitance | Liberty and SDC limits | **26 slew pins** at ss, worst 1.033 ns against 1.0, all on the net of one buffer (`place24532`), 25 of them antenna diode inputs; no capacitance pin (run 14: 950 and 1) | run 21 sign-off |
-| antennas | no violation | **23 nets**, left by the route stage; the ECO repairs none (run 14: 3) | run 21 sign-off |
+| slew and capacitance | Liberty and SDC limits | **26 slew pins** at ss, worst 1.033 ns against 1.0, all on the net of one buffer (`place24532`), 25 of them antenna diode inputs; no capacitance pin (run 14: 950 and 1); run 22: 190 slew pins at ss, 46 at tt, 8 capacitance pins, on the lengthened nets | run 21 sign-off; run 22 sign-off |
+| antennas | no violation | **23 nets**, left by the route stage; the ECO of 37d37c6 repairs none (run 14: 3); passes in run 22, whose ECO repairs them beside their pins | run 21 sign-off; run 22 sign-off |
 | signals on met1 to met4, power on met4 and met5 | | set in the flow, held by the floorplan check | CI |
 
 ## Status
@@ -75,92 +85,98 @@ redesigned from the data flow (clock gap, macros turned by port use,
 far-side registers beside their pins) with its check; the flow from synthesis
 through scan, clock tree, repair on global-route parasitics, antenna diodes
 at global route, routing, fill,
-GDS and the ECO to the sign-off and the project's own checks; the hand-off
+GDS and the ECO (sizing, useful skew, far clock sinks, antenna repair beside
+the pins, repeaters, hold) to the sign-off and the project's own checks; the hand-off
 views with their read-backs (`make views`). CI runs the function checks with
 coverage, the flow to global placement, the early sign-off and the floorplan
 check in about 15 minutes.
 
 Open, and not signed off. Each miss stands in `signoff/pending` with its
-latest sign-off figure (run 21's).
+latest sign-off figure (run 21's, the release; run 22's where it differs).
 
+- Run 22 (main's flow at 453d1f8, from an empty build folder; main's ECO
+  script was then restructured in 8e327ca without a change in what it does,
+  checked up to its reroute): the route
+  stage without its antenna round reached the final layout in about 2 hours
+  10 minutes, and its detailed route equals run 16's byte for byte (the flow
+  repeats at 8 threads). The new ECO took antennas from 175 nets to 0,
+  estimated setup at ss from -0.114 to +0.015 ns before its reroute and
+  cleared every slew pin. But its reroute of 289 nets sent about 30 of them
+  far round the crowded band (lane 1's `beat_data[14]`: 93 to 262 fF, its
+  wire spread over 290 um of height for pins within 60 um), and the
+  extracted layout reads setup -0.820 ns on 23 endpoints and 198 slew pins
+  at ss. Running the incremental global route without overflow iterations
+  (453d1f8) gave the same layout, and with unlimited capacity (a trial) the
+  same global route for `beat_data[14]`, so the cause of the detour is
+  still open. Run 22's sign-off: antenna and clocks pass; slack (-0.821 ns)
+  and electrical (190 slew pins at ss, 46 at tt, 8 capacitance pins) open,
+  all on the lengthened nets.
 - Setup misses at ss by 0.062 ns on 11 endpoints at run 21's sign-off (run
   14: 0.512 ns on 59), on lane 1's CRC term registers and the container
-  parser's `header_at` registers. The flow repairs after the antenna diodes
-  at global route since 7e516d7 (run 16's final layout: -0.112 ns in the
-  flow's report), and the ECO's setup round sizes cells in place since
-  e30ae14: a resized cell keeps its size only where it fits beside its place,
-  so nothing else moves and the reroute stays local. On run 16's layout that
-  took -0.112 ns to -0.047 ns before the reroute; the reroute and the hold
-  round gave back 0.015 ns. This is the fifth attempt at setup repair on the
-  routed layout, and the first whose reroute converged.
-- The ECO's reroutes converge since e30ae14. After a stop on a pin without
-  access (DRT-1231), the route tried again in the same session kept the
-  stopped route's markers and did no more work (278 and 382 markers in runs
-  16 and 19, and probably the 450 of run 18's sizing trial); the ECO now
-  goes on in a new session, where the same database reached 0 markers in
-  about six minutes.
-- Clock insertion misses 3.5 ns at ss: 5.40 ns for clk_core and 5.87 ns for
-  scan_clk in run 21's clock report (run 14: 5.40 and 5.87; run 09: 7.78);
-  tt and ff pass. The builder's tree for the clock gates and SRAMs about
-  doubles its load at global route, and the balancing brings every branch up
-  to the gated ones. Our own tree, the fourth attempt, took about 1 ns off on
-  placement estimates and at global route (3.51 and 4.44 ns) but its skew at
-  global route (0.827 ns) broke the 0.6 ns limit, so it is not in the flow
-  (run 14's record).
-- Skew within clk_core at ss passes in run 21 at 0.593 ns (4.777 to 5.370
-  ns), close to the 0.6 ns limit; run 14 had 0.742 ns and run 13 0.588 ns.
+  parser's `header_at` registers. Before its reroute, run 22's ECO meets
+  them: useful skew after the two CRC step gates (a `clkbuf_2`; the step
+  registers launch with 1.1 ns or more of slack), the header loop's leaf 2
+  downsized to `clkbuf_8` (its registers' worse of D and launch slack
+  -0.023 to +0.025 ns) and sizing in place, +0.015 ns in all. What run 22
+  lost after its reroute is the detour above.
+- The ECO's reroutes converge: after a stop on a pin without access
+  (DRT-1231, every round so far on `g_lane[1].u_check_lane.write_valid_reg`)
+  the route goes on in a new session, and every round of runs 21 and 22
+  reached 0 markers.
+- Clock insertion misses 3.5 ns at ss: 5.37 ns for clk_core and 5.89 ns for
+  scan_clk in run 21's clock report (run 09: 7.78); tt and ff pass. The
+  builder's tree for the clock gates and SRAMs about doubles its load at
+  global route, and the balancing brings every branch up to the gated ones.
+  Our own tree, the fourth attempt, took about 1 ns off on placement
+  estimates and at global route (3.51 and 4.44 ns) but its skew at global
+  route (0.827 ns) broke the 0.6 ns limit, so it is not in the flow (run
+  14's record).
+- Skew within clk_core at ss passes in run 21 at 0.593 ns, close to the 0.6
+  ns limit.
 - Clock slew at tt is 186.44 ps on 8 register clock pins at run 21's
-  sign-off (run 14: 186.28 ps on 33, all under the header loop's leaf
-  buffers, which have held at most 13 registers since 7e516d7). The worst
-  are lane 0's `p_token` registers, all eight loads of one leaf of lane 0's
-  configuration clock, whose driver is a `clkbuf_16` already, so sizing
-  cannot help (run 21's record). Buffering far clock sinks before
-  balancing made setup after repair at global route 0.36 ns worse and broke
-  the route stage on congestion, so it is not in the flow (run 18).
-- Slew: 26 pins over at ss at run 21's sign-off, all on the net that one
-  buffer (`place24532`, `buf_6`) drives, 25 of them inputs of antenna
-  diodes, at up to 1.033 ns. The ECO's setup round sizes up the drivers of
-  pins over their limit where the larger cell fits within 20 sites (since
-  3e8b2dd): on run 16's layout that cleared 51 of 77 pins (17 far-side
-  registers on SRAM address pins to `sdfxtp_2`, three buffers); for
-  `place24532` no gap of 14 sites lies within 40 sites. No capacitance pin
-  is over.
-- Antennas: 23 nets at run 21's sign-off, those the route stage left (run
-  14: 3). The ECO checks antennas and repairs none since 37d37c6: its round of
-  diodes needs a pass of the router over the whole layout, which from about
-  2,400 markers stalled at 76 (run 19) and 164 (run 20) after 40 minutes
-  and more.
-- The route stage takes most of a session: run 16's first detailed route
-  took 103 minutes and its antenna round's pass over the whole layout about
-  two hours, so a release run from an empty build folder (about six hours
-  to the views at run 16's and 21's stage times) does not fit in a session
-  with time to land. Unrouting only the touched nets in that round (723a448)
-  stalled at 38 markers in run 17 and is out of the flow again (e30ae14).
+  sign-off, all loads of one leaf of lane 0's configuration clock whose
+  registers spread over about 330 x 260 um. Run 22's ECO moves register
+  clock pins over 200 um from their leaf driver to a sibling leaf under half
+  as far (6 pins, two of them the leaf's far ones).
+- Slew: 26 pins at run 21's sign-off, all on one buffer's net with 25 antenna
+  diodes. Run 22's ECO sizes drivers within 20 sites and puts a repeater on
+  a net still over (2 nets); its 198 slew pins after the reroute are on the
+  detoured nets.
+- Antennas: 23 nets at run 21's sign-off. Run 22's ECO repairs them beside
+  their pins: one diode beside each gate of a small net where one diode
+  suffices, else a buffer with a diode before the violating pin, then up to
+  two local passes after each round's route (175, then 14 and 2 nets, then
+  0; the hold round 1, then 0).
+- A run from an empty build folder now takes about 2 hours 10 minutes to the
+  final layout and about 3 hours to the end of the ECO's reports (run 22,
+  mostly alone on the machine), then about 45 minutes of sign-off.
 - DRC passes in run 21's sign-off, which did not check density.
 - The design is larger than planned: 47,750 synthesized cells against about
-  37,000, and 72,480 in run 21's layout (47,750 synthesized at its sign-off). Timing-driven global placement keeps
-  8,996 buffers, the largest share of the growth after the diodes (see the
-  cell tables of runs 12 and 13).
+  37,000, 72,480 in run 21's layout and 72,282 in run 22's (taps, fill and
+  decap aside). Timing-driven global placement keeps 8,996 buffers, the
+  largest share of the growth after the diodes (see the cell tables of runs
+  12 and 13).
 - Three mutants survive (18, 99 and 108). The review table gives the reason
   for each; none has a test that kills it.
 - From a random start, simulation does not apply the asynchronous resets of
   registers behind clock gates, and the bench's `apb` and `latency` runs fail
   from two of three seeds (review row 20). Silicon resets on the level.
-- The SRAM timing rests on the kit's typical-corner view alone, derated by 10%,
-  so every SRAM figure is an estimate, and the hand-off timing model leaves
-  out the SDC's derates (up to 0.33 ns optimistic at ss in run 21, see the
-  integration notes). The four-state simulation leaves out `scan_out`, which
-  is read only in shift mode.
+- The SRAM timing rests on the kit's typical-corner view alone, derated by
+  10%, so every SRAM figure is an estimate, and the hand-off timing model
+  leaves out the SDC's derates (up to 0.33 ns optimistic at ss in run 21,
+  see the integration notes). The four-state simulation leaves out
+  `scan_out`, which is read only in shift mode.
 - Run 21's sign-off ran in a copy of run 16's build folder outside the
   project's own folder, where signoff had no lock to compare (`lock` not
   applicable); its drc check notes that density was not checked; and the
   equivalence of the layout with the RTL rests in part (65 of 39,196 compare
   points) on random simulation, with scan held off.
-- Runs 20 and 21 ran side by side at 8 threads each until run 20 was
-  stopped (16 threads on 15 cores), and the trials of run 19 ran beside run
-  19, so their stage times are longer than alone.
-- The ECO now repairs no antenna; a layout rebuilt by this flow keeps the
-  nets that its route stage leaves (23 in run 16).
+- The ECO trials of run 22's session ran beside it at 3 to 4 threads (up to
+  16 threads on 15 cores for about an hour), so its stage times are a little
+  longer than alone. Two trials failed at their end after `flow/eco.tcl`
+  had been edited under them (one on a fragment of the edited file, so
+  OpenROAD reads the script as it runs); their figures before the edits are
+  used, and later trials ran from a copy of the flow.
 
 ## Release 1.0
 
@@ -180,12 +196,14 @@ the views that `make views` built from that layout (14 files, every read-back pa
 read-back failed on its damaged view in `make views-selftest`). The views
 are in the build folder, not in the repository.
 
-What a rebuild takes: `make signoff THREADS=8` from an empty build folder
-rebuilds the same flow, but a whole run takes about six hours at run 16's
-and 21's stage times, mostly in detailed routing. Runs 15 and 17, the
-earlier release runs from clean clones, ended with their sessions before
-their sign-off. So release 1.0 rests on run 16's stages and run 21's ECO,
-not on a single run from an empty build folder.
+What a rebuild takes: the release's layout came from the flow of 7e516d7 up
+to the final stage (run 16, with the route stage's antenna round, about six
+hours from an empty build folder) and the ECO of 37d37c6. Main's flow has
+changed both since (run 22), so `make signoff` on main builds run 22's
+layout, not the release's. Runs 15 and 17, the earlier release runs from
+clean clones, ended with their sessions before their sign-off. So release
+1.0 rests on run 16's stages and run 21's ECO, not on a single run from an
+empty build folder.
 
 ## RTL freeze and outline
 
@@ -230,7 +248,8 @@ Other targets:
 
 Each flow stage saves its database under `build/` and is redone only when the
 content of its inputs changes. Runs use a fixed thread count (`THREADS`, 8 by
-default; run 09 used 11, runs 12 to 21 used 8, and the trials of runs 18 and 19 2 to 6).
+default; run 09 used 11, runs 12 to 22 used 8, and the trials of runs 18,
+19 and 22 2 to 6).
 
 ## Tools
 
