@@ -647,7 +647,12 @@ spread over 290 um of height for pins within 60 um), which cost 0.8 ns of
 setup and put 190 pins over the slew limit at ss, against +0.015 ns and no
 pin in the round's estimate before its reroute. Running the incremental
 global route without overflow iterations changed nothing, so the detour is
-made by its first routes; the fix is still to be found.
+made by its first routes; the fix is still to be found. The incremental
+route's congestion report shows tiles of capacity 0 on the nets' direct
+paths. The useful skew after the CRC step gates also made their registers
+the latest clk_core sinks at ss, and the clock report's skew within clk_core
+rose to 0.672 ns against the specification's 0.6; it has to keep to that
+limit.
 
 Size
 ----

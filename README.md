@@ -24,8 +24,9 @@ clock report (insertion at ss over 3.5 ns). Hold passes at every corner in
 both modes. See the release note below.
 
 Main's flow has moved on since the release (run 22, from an empty build
-folder): the route stage no longer runs an antenna round, which took it from
-about six hours to about 2 hours 10 minutes to the final layout, and the ECO
+folder): the route stage no longer runs an antenna round (1 hour 53 minutes
+against run 16's 3 hours 47 minutes; about 2 hours 10 minutes from an empty
+build folder to the final layout), and the ECO
 repairs antennas beside their pins (175 nets to 0 with only the touched nets
 rerouted), moves far clock sinks and adds useful skew. But the ECO's reroute
 sent some nets far round the crowded band, and its layout is worse than run
@@ -43,7 +44,8 @@ clean clone) through the ECO of 37d37c6, in a copy of run 16's build folder
 (see its record). "Run 21 own checks" are the project's checks that
 `make signoff` runs after the sign-off, on the same layout. "Run 22
 sign-off" is the same command on main's flow (453d1f8) from an empty build
-folder; it is named where its figure differs from run 21's in kind.
+folder, and "run 22 own checks" the project's checks after it; they are
+named where a figure differs from run 21's in kind.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -57,8 +59,8 @@ folder; it is named where its figure differs from run 21's in kind.
 | final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles, and only with `scan_en` and `test_mode` at 0 | run 21 sign-off |
 | crossings | every crossing listed with its structure | passes (8 of 8) | run 21 sign-off |
 | scan | 8 chains of nearly equal length | 12,898 flops in chains of 1,611 to 1,613, traced on the ECO layout; scan shift passes | run 21 own checks |
-| insertion delay, dividers included | at most 3.5 ns | **5.370 ns** at ss (clk_core), 5.030 (clk_half), 4.946 (clk_qtr), 5.132 (pclk), 5.890 (scan_clk, shift mode); tt and ff pass (tt: clk_core 2.956, scan_clk 3.223 ns) | run 21 own checks (clock report, extracted parasitics) |
-| skew within each domain and at crossing pairs | at most 0.6 ns | passes: within clk_core 0.593 ns at ss (4.777 to 5.370 ns; run 14: 0.742), 0.332 at tt, 0.241 at ff; every crossing pair within 0.324 ns | run 21 own checks (clock report) |
+| insertion delay, dividers included | at most 3.5 ns | **5.370 ns** at ss (clk_core), 5.030 (clk_half), 4.946 (clk_qtr), 5.132 (pclk), 5.890 (scan_clk, shift mode); tt and ff pass (tt: clk_core 2.956, scan_clk 3.223 ns); run 22: 5.441 ns (clk_core), 5.970 (scan_clk) | run 21 own checks (clock report, extracted parasitics); run 22 own checks |
+| skew within each domain and at crossing pairs | at most 0.6 ns | passes: within clk_core 0.593 ns at ss (4.777 to 5.370 ns; run 14: 0.742), 0.332 at tt, 0.241 at ff; every crossing pair within 0.324 ns; run 22: **0.672 ns** at ss (the ECO's useful skew), tt and ff pass | run 21 own checks (clock report); run 22 own checks |
 | clock slew at register pins, tt | 150 ps (sign-off) | **186.44 ps**, 8 of 12,899 pins over, the worst at lane 0's `p_token` registers (run 14: 186.28 ps, 33 pins); passes in run 22, whose ECO moved the leaf's far registers to nearer leaves | run 21 sign-off; run 22 sign-off |
 | routing | no open, short or rule break | passes | run 21 sign-off |
 | DRC | no violation | passes (the SRAMs as black boxes; density not checked) | run 21 sign-off |
@@ -132,7 +134,9 @@ latest sign-off figure (run 21's, the release; run 22's where it differs).
   route (0.827 ns) broke the 0.6 ns limit, so it is not in the flow (run
   14's record).
 - Skew within clk_core at ss passes in run 21 at 0.593 ns, close to the 0.6
-  ns limit.
+  ns limit, and fails in run 22 at 0.672 ns: the ECO's useful skew after the
+  CRC step gates made their registers the latest sinks (5.441 ns). It looks
+  at setup slack only and must also keep to the skew limit.
 - Clock slew at tt is 186.44 ps on 8 register clock pins at run 21's
   sign-off, all loads of one leaf of lane 0's configuration clock whose
   registers spread over about 330 x 260 um. Run 22's ECO moves register
@@ -204,6 +208,8 @@ layout, not the release's. Runs 15 and 17, the earlier release runs from
 clean clones, ended with their sessions before their sign-off. So release
 1.0 rests on run 16's stages and run 21's ECO, not on a single run from an
 empty build folder.
+`runs/signoff.csv` holds run 22's sign-off figures (renewed by its
+`--record`); run 21's stand in its record and in the targets table.
 
 ## RTL freeze and outline
 
