@@ -49,7 +49,21 @@ proc eco_route {drc_report resume} {
   set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
-    return
+    set markers [expr {[file exists $drc_report] ? [regexp -all -line {^violation type} [read [open $drc_report]]] : 0}]
+    if {!$markers} {
+      return
+    }
+    if {$attempt >= 5} {
+      record "Routing attempt $attempt ended with $markers markers, and there is no attempt left"
+      return
+    }
+    # Run 22's trials: a route that takes the rerouted nets back to their earlier guides can
+    # end with one or two markers that 20 iterations leave where they are
+    record "Routing attempt $attempt ended with $markers markers"
+    if {![free_marker_nets $drc_report]} {
+      return
+    }
+    hand_over $resume
   }
   if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> cell_name]} {
     error $message
@@ -152,6 +166,175 @@ proc unroute {nets} {
   }
 }
 
+# Guides for rerouted nets. The incremental global route works round tiles that the routed
+# layout fills: in run 22's ECO it sent about 30 of 289 rerouted nets round the crowded band
+# (lane 1's beat_data[14]: guides from y 828 to 1132 um for pins from 994 to 1054 um, 93 -> 262
+# fF extracted), with or without rip-up for overflow and with unlimited capacity alike. A
+# rerouted net whose new guides leave its pins' box (its pins' gcells and one more on each
+# side) takes back the guides that it had before the round (saved by old_guides before the
+# global route), along which its own wires ran and whose tracks its unrouting has freed, with
+# guides on li1, met1 and met2 over the three by three gcells round each pin, for pins that the
+# ECO added or moved. A net without earlier guides gets its pins' box on met2 to met4 and those
+# pin guides. In trials on run 22's layout (setup round, 114 such nets), the pins' box on met1 to
+# met4 for all of them left the detailed router at 1,018 markers after 9 iterations, still
+# falling by 4% an iteration; the earlier guides took it to 16 markers in 17 iterations and to 1
+# in 39, where it stayed (free_marker_nets then takes over).
+proc old_guides {nets} {
+  set saved {}
+  foreach net [dict values $nets] {
+    set guides [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]
+    }]
+    if {[llength $guides]} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+proc add_guide {net layer x0 y0 x1 y1 {term 0}} {
+  set guide [odb::dbGuide_create $net $layer $layer [odb::Rect "guide_[incr ::eco_guide_count]" $x0 $y0 $x1 $y1] 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+}
+# The gcell pitch and the die's edges, in database units
+proc gcell_frame {} {
+  set block [ord::get_db_block]
+  set grid [[$block getGCellGrid] getGridX]
+  set die [$block getDieArea]
+  return [list [expr {[lindex $grid 1] - [lindex $grid 0]}] [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
+proc pin_boxes {net} {
+  concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]
+}
+# The gcells that hold the pins, and one gcell more on each side
+proc pins_box {boxes} {
+  lassign [gcell_frame] pitch die_x0 die_y0 die_x1 die_y1
+  set x0 [set y0 1e12]
+  set x1 [set y1 -1e12]
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list [expr {max($die_x0, ($x0 / $pitch - 1) * $pitch)}] [expr {max($die_y0, ($y0 / $pitch - 1) * $pitch)}] \
+    [expr {min($die_x1, ($x1 / $pitch + 2) * $pitch)}] [expr {min($die_y1, ($y1 / $pitch + 2) * $pitch)}]]
+}
+# li1 at each pin's gcell, and met1 and met2 over the three by three gcells round it
+proc pin_guides {net boxes} {
+  lassign [gcell_frame] pitch die_x0 die_y0 die_x1 die_y1
+  set tech [ord::get_db_tech]
+  set li1 [$tech findLayer li1]
+  set cells {}
+  foreach box $boxes {
+    set gx [expr {(([$box xMin] + [$box xMax]) / 2) / $pitch * $pitch}]
+    set gy [expr {(([$box yMin] + [$box yMax]) / 2) / $pitch * $pitch}]
+    if {[dict exists $cells $gx,$gy]} {
+      continue
+    }
+    dict set cells $gx,$gy 1
+    add_guide $net $li1 $gx $gy [expr {$gx + $pitch}] [expr {$gy + $pitch}] 1
+    set around [list [expr {max($die_x0, $gx - $pitch)}] [expr {max($die_y0, $gy - $pitch)}] \
+      [expr {min($die_x1, $gx + 2 * $pitch)}] [expr {min($die_y1, $gy + 2 * $pitch)}]]
+    foreach layer {met1 met2} {
+      add_guide $net [$tech findLayer $layer] {*}$around
+    }
+  }
+}
+# A box on met2 to met4
+proc box_guides {net box} {
+  set tech [ord::get_db_tech]
+  foreach layer {met2 met3 met4} {
+    add_guide $net [$tech findLayer $layer] {*}$box
+  }
+}
+# Restored guides are widened by guide_widening gcells on each side on met2 to met4
+set guide_widening 0
+proc direct_guides {nets saved} {
+  global guide_widening
+  lassign [gcell_frame] pitch die_x0 die_y0 die_x1 die_y1
+  set widen [expr {$guide_widening * $pitch}]
+  set restored 0
+  set boxed 0
+  foreach net [dict values $nets] {
+    set boxes [pin_boxes $net]
+    set guides [$net getGuides]
+    if {[llength $boxes] < 2 || ![llength $guides]} {
+      continue
+    }
+    lassign [pins_box $boxes] x0 y0 x1 y1
+    set outside 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      set outside [expr {max($outside, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1)}]
+    }
+    if {$outside <= 0} {
+      continue
+    }
+    $net clearGuides
+    set name [$net getName]
+    if {[dict exists $saved $name]} {
+      incr restored
+      set kind "its guides from before the round"
+      foreach guide [dict get $saved $name] {
+        lassign $guide layer gx0 gy0 gx1 gy1 term
+        if {[$layer getName] in {met2 met3 met4}} {
+          set gx0 [expr {max($die_x0, $gx0 - $widen)}]
+          set gy0 [expr {max($die_y0, $gy0 - $widen)}]
+          set gx1 [expr {min($die_x1, $gx1 + $widen)}]
+          set gy1 [expr {min($die_y1, $gy1 + $widen)}]
+        }
+        add_guide $net $layer $gx0 $gy0 $gx1 $gy1 $term
+      }
+    } else {
+      incr boxed
+      set kind [format "its pins' box, %.1f x %.1f um" [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+      box_guides $net [list $x0 $y0 $x1 $y1]
+    }
+    pin_guides $net $boxes
+    record [format "Guides: %s, %d pins, global route left their box by %.1f um; takes %s" $name [llength $boxes] \
+      [ord::dbu_to_microns $outside] $kind]
+  }
+  return "$restored nets take their guides from before the round, $boxed their pins' box"
+}
+
+# Nets at the markers that a round's route leaves lose their wires and take their pins' box
+# on met2 to met4 (with the pin guides) for the next attempt. Returns their number.
+proc free_marker_nets {drc_report} {
+  set block [ord::get_db_block]
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set boxes [pin_boxes $net]
+    if {[llength $boxes] < 2} {
+      continue
+    }
+    $net clearGuides
+    box_guides $net [pins_box $boxes]
+    pin_guides $net $boxes
+  }
+  record "Nets at the markers, rerouted in their pins' box: [join [dict keys $nets] {, }]"
+  return [dict size $nets]
+}
+
 # One local antenna pass on the routed database: new cells beside the pins, legalized with
 # every other cell locked, and only the nets of new cells lose their wires
 proc antenna_pass {violations} {
@@ -181,9 +364,11 @@ proc antenna_pass {violations} {
     }
   }
   set touched [signal_nets $added]
+  set saved [old_guides $touched]
   unroute $touched
   record "Antenna pass: [dict size $touched] nets rerouted"
   global_route -end_incremental -allow_congestion -congestion_iterations 0
+  record "Antenna pass, detours: [direct_guides $touched $saved]"
 }
 
 # After a sizing pass: every cell with a new master keeps it if it fits in its row, with no
@@ -652,6 +837,61 @@ proc repeat_slow_nets {} {
 # slack at ff 0.55 and 0.35 ns. The hold round repairs any hold miss it brings.
 set skew_cell sky130_fd_sc_hd__clkbuf_2
 set skew_launch_margin 0.5
+# A delayed branch stays within the skew limit of its clock (0.6 ns, the clock report's): its
+# latest register clock arrival at ss may reach the clock's latest arrival before the ECO, or
+# its earliest plus skew_budget, whichever is later; else the buffer comes out again. In run 22
+# the buffer after lane 0's CRC step gate made that branch the latest of clk_core and the skew
+# at ss 0.672 ns, against 0.593 in run 21, which had none.
+set skew_budget 0.55
+proc clock_arrivals {clock} {
+  set low 1e9
+  set high -1e9
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+  }
+  return [list $low $high]
+}
+proc branch_arrival {registers} {
+  set high -1e9
+  foreach register $registers {
+    set arrival [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+      set high [expr {max($high, $arrival)}]
+    }
+  }
+  return $high
+}
+# Takes out a buffer that insert_buffer put in on the given net, with the net that it added
+# (named after net_name, to which insert_buffer may append a number): that net's other pins go
+# back to the buffer's other net
+proc take_out_buffer {net name net_name} {
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[string match $name* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "no buffer $name on [$net getName]"
+  }
+  set keep [[$buffer findITerm A] getNet]
+  set drop [[$buffer findITerm X] getNet]
+  if {[string match $net_name* [$keep getName]]} {
+    lassign [list $drop $keep] keep drop
+  }
+  foreach iterm [$drop getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $keep
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $drop
+}
 proc clock_gate_of {inst} {
   # Walks back from a register through clock buffers to the clock gate that drives them, if any
   set iterm [$inst findITerm CLK]
@@ -702,7 +942,7 @@ proc gated_registers {gate} {
   return $registers
 }
 proc delay_gated_branches {} {
-  global skew_cell skew_launch_margin corner
+  global skew_cell skew_launch_margin skew_budget corner
   set block [ord::get_db_block]
   set gates {}
   foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
@@ -716,8 +956,22 @@ proc delay_gated_branches {} {
     }
   }
   set delayed 0
+  set bounds {}
   dict for {name gate} $gates {
     set registers [gated_registers $gate]
+    if {![llength $registers]} {
+      continue
+    }
+    set clocks [lmap clock [get_property [get_pins [[lindex $registers 0] getName]/CLK] clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+      record "Skew: $name, clocks '$clocks', not delayed"
+      continue
+    }
+    if {![dict exists $bounds $clocks]} {
+      lassign [clock_arrivals $clocks] low high
+      dict set bounds $clocks [expr {max($high, $low + $skew_budget)}]
+    }
+    set bound [dict get $bounds $clocks]
     set launch 1e9
     foreach register $registers {
       foreach iterm [$register getITerms] {
@@ -732,11 +986,21 @@ proc delay_gated_branches {} {
       continue
     }
     incr delayed
+    set before [branch_arrival $registers]
     lassign [$gate getLocation] x y
     insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects [get_pins $name/GCLK]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_skew_buffer_$delayed -net_name eco_skew_net_$delayed
-    record "Skew: $name, [llength $registers] registers, launch slack [format %.3f $launch] ns, delayed by a [string map {sky130_fd_sc_hd__ ""} $skew_cell]"
+    set after [branch_arrival $registers]
+    set text [format "Skew: %s, %d registers, launch slack %.3f ns, latest clock arrival %.3f -> %.3f ns (bound %.3f)" \
+      $name [llength $registers] $launch $before $after $bound]
+    if {$after > $bound} {
+      take_out_buffer [[$gate findITerm GCLK] getNet] eco_skew_buffer_$delayed eco_skew_net_$delayed
+      incr delayed -1
+      record "$text: not delayed"
+      continue
+    }
+    record "$text: delayed by a [string map {sky130_fd_sc_hd__ ""} $skew_cell]"
   }
   return $delayed
 }
@@ -1043,6 +1307,7 @@ if {$resume ne ""} {
     }
   }
   set touched [dict merge [signal_nets $changed] $moved_clock_nets]
+  set saved [old_guides $touched]
   unroute $touched
   record "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 
@@ -1053,6 +1318,7 @@ if {$resume ne ""} {
   # and the detailed router resolves the overflow locally.
   global_route -end_incremental -allow_congestion -congestion_iterations 0 \
     -congestion_report_file $target_dir/congestion.rpt
+  record "ECO, detours: [direct_guides $touched $saved]"
   route_round route
 }
 
