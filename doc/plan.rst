@@ -615,10 +615,14 @@ The setup round, in order:
   where the tree put them;
 - useful skew behind clock gates: a gate whose registers hold failing
   endpoints, and launch with at least 0.5 ns of slack, gets a ``clkbuf_2``
-  after it. In run 21 lane 1's CRC term registers, behind the CRC step gate,
-  were clocked about 0.58 ns (ss, derated) before their launch registers;
-  the step registers' worst launch slack was 1.12 ns and their worst hold
-  slack at ff 0.55 ns;
+  after it, unless its registers' latest clock arrival at ss would then pass
+  both the clock's latest arrival before the round and its earliest plus
+  0.55 ns, which keeps the specification's 0.6 ns skew within a clock. In run
+  21 lane 1's CRC term registers, behind the CRC step gate, were clocked about
+  0.58 ns (ss, derated) before their launch registers; the step registers'
+  worst launch slack was 1.12 ns and their worst hold slack at ff 0.55 ns. In
+  run 22, with no such bound, lane 0's step gate branch became the latest in
+  clk_core and the skew at ss 0.672 ns;
 - antennas: a diode beside every gate of a net with at most 8 gates (only
   beside the violating pins on clock nets and larger nets) where one diode
   lifts the limit far enough (ratio under 2,400: the kit's side-area limit
@@ -640,19 +644,22 @@ each round's route, up to two local antenna passes repair what the route left
 beside the pins again, since a whole-net reroute can move a violation to
 another gate of the same net.
 
-Open (run 22): the rounds' reroute can send a net far round the crowded band.
-In run 22 about 30 of the 289 nets rerouted by the setup round came out
-longer by half or more (lane 1's ``beat_data[14]``: 93 to 262 fF, its wire
-spread over 290 um of height for pins within 60 um), which cost 0.8 ns of
-setup and put 190 pins over the slew limit at ss, against +0.015 ns and no
-pin in the round's estimate before its reroute. Running the incremental
-global route without overflow iterations changed nothing, so the detour is
-made by its first routes; the fix is still to be found. The incremental
-route's congestion report shows tiles of capacity 0 on the nets' direct
-paths. The useful skew after the CRC step gates also made their registers
-the latest clk_core sinks at ss, and the clock report's skew within clk_core
-rose to 0.672 ns against the specification's 0.6; it has to keep to that
-limit.
+Each round's reroute keeps nets on their earlier paths. The incremental global
+route sees the tiles that the routed layout fills as full and goes round them:
+in run 22 it sent about 30 of the 289 nets rerouted by the setup round round
+the crowded band (lane 1's ``beat_data[14]``: 93 to 262 fF, its wire spread
+over 290 um of height for pins within 60 um), which cost 0.8 ns of setup and
+put 190 pins over the slew limit at ss, against +0.015 ns and no pin in the
+round's estimate before its reroute. Without overflow iterations, and with
+unlimited capacity, it gave the same routes. So a rerouted net whose new
+guides leave its pins' box (its pins' gcells and one more on each side) takes
+back the guides that it had before the round, along which its own wires ran
+and whose tracks its unrouting has freed, with guides round each pin that the
+round added or moved; a new net gets its pins' box on met2 to met4. The
+detailed router then clears the crowding inside those paths, as it did in the
+route stage. Nets at markers that a route leaves (a trial on run 22's layout
+stayed at one for 25 iterations) lose their wires and take their pins' box in
+a new session.
 
 Size
 ----

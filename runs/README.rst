@@ -228,6 +228,17 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - route stage 0 markers, 175 antenna nets; after the ECO 0 markers and
        antenna passes (sign-off)
      - 796,773 (after the ECO)
+   * - 23
+     - 62a8337 (final layout, from an empty build folder); ECO trials L, M
+       and N on copies of run 22's build folder; ECO of d92be28 cut off
+     - final layout (byte for byte as run 22's); ECO trials stopped in their
+       reroute
+     - -0.114 before the ECO; +0.009 in the ECO's estimate before its reroute
+     - -0.523 before the ECO
+     - not measured
+     - 281 (global route, as run 22)
+     - route stage 0 markers, 175 antenna nets; trial M stalled at 1 marker
+     - not measured after the ECO
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -236,6 +247,6 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``13-tree-and-balancing.rst``, ``14-antennas-and-header-loop.rst``, ``15-release-run.rst``,
 ``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``,
 ``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``,
-``22-release-run-antennas-in-the-eco.rst``.
+``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``.
 The layout picture,
 ``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 22, before its ECO).
