@@ -42,11 +42,15 @@ proc record {text} {
 # count that the stopped route had reached (278 and 382) and did no more work in 60 iterations.
 # So the next attempt runs in a new session on the database as it stands (hand_over), and
 # resume names the point of the round where it goes on.
+# Iterations per attempt: in run 23's trial M the setup round's route came down to 10 markers
+# by about iteration 20 and then stayed at 1 from iteration 39 to 55; in run 24 each iteration
+# after the first few took 2 to 3 minutes. What 20 iterations leave goes to free_marker_nets.
+set eco_route_iterations 20
 proc eco_route {drc_report resume} {
-  global attempt
+  global attempt eco_route_iterations
   set block [ord::get_db_block]
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     set markers [expr {[file exists $drc_report] ? [regexp -all -line {^violation type} [read [open $drc_report]]] : 0}]
