@@ -256,6 +256,23 @@ proc box_guides {net box} {
 }
 # Restored guides are widened by guide_widening gcells on each side on met2 to met4
 set guide_widening 0
+# Whether a box overlaps a macro. A new net whose pins' box holds one of the SRAMs keeps the
+# global route's guides: in run 24 a slew repeater's net (pins 172.5 x 448.5 um apart across
+# lane 0's state memory) took its pins' box, and the router ran met2 and met3 through the
+# macro's obstructions, 16 shorts that 20 iterations left.
+proc box_holds_macro {x0 y0 x1 y1} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc direct_guides {nets saved} {
   global guide_widening
   lassign [gcell_frame] pitch die_x0 die_y0 die_x1 die_y1
@@ -277,8 +294,13 @@ proc direct_guides {nets saved} {
     if {$outside <= 0} {
       continue
     }
-    $net clearGuides
     set name [$net getName]
+    if {![dict exists $saved $name] && [box_holds_macro $x0 $y0 $x1 $y1]} {
+      record [format "Guides: %s, %d pins, global route left their box by %.1f um; keeps them, since its pins' box holds a macro" \
+        $name [llength $boxes] [ord::dbu_to_microns $outside]]
+      continue
+    }
+    $net clearGuides
     if {[dict exists $saved $name]} {
       incr restored
       set kind "its guides from before the round"
@@ -328,7 +350,7 @@ proc free_marker_nets {drc_report} {
       odb::dbWire_destroy [$net getWire]
     }
     set boxes [pin_boxes $net]
-    if {[llength $boxes] < 2} {
+    if {[llength $boxes] < 2 || [box_holds_macro {*}[pins_box $boxes]]} {
       continue
     }
     $net clearGuides
