@@ -655,11 +655,15 @@ unlimited capacity, it gave the same routes. So a rerouted net whose new
 guides leave its pins' box (its pins' gcells and one more on each side) takes
 back the guides that it had before the round, along which its own wires ran
 and whose tracks its unrouting has freed, with guides round each pin that the
-round added or moved; a new net gets its pins' box on met2 to met4. The
-detailed router then clears the crowding inside those paths, as it did in the
-route stage. Nets at markers that a route leaves (a trial on run 22's layout
-stayed at one for 25 iterations) lose their wires and take their pins' box in
-a new session.
+round added or moved; a new net gets its pins' box on met2 to met4, unless
+that box holds an SRAM, whose obstructions the detailed router would cross
+(run 24: a slew repeater's net across lane 0's state memory, 16 shorts with
+the macro), and then it keeps the global route's guides. The detailed router
+then clears the crowding inside those paths, as it did in the route stage.
+Each attempt runs 20 iterations (run 24's took 2 to 3 minutes each); nets at
+markers that a route leaves (a trial on run 22's layout stayed at one for 25
+iterations) lose their wires and are rerouted in a new session, in their
+pins' box where it holds no SRAM.
 
 Size
 ----

@@ -239,6 +239,18 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 281 (global route, as run 22)
      - route stage 0 markers, 175 antenna nets; trial M stalled at 1 marker
      - not measured after the ECO
+   * - 24
+     - d92be28 (to the final layout, from an empty build folder); ECO at
+       4d719b2
+     - ECO setup round's route (session 2); stopped in session 3
+     - +0.017 (ss, extracted, session 2's route with one net unrouted, flow
+       report); -0.114 before the ECO
+     - 0.000 (same probe)
+     - -0.038 at ss on 1 endpoint (same probe, before the hold round)
+     - 281 (global route, as run 22)
+     - route stage 0 markers; ECO session 2 16 markers, all on one new net
+       through an SRAM
+     - 794,732 (same probe)
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -247,6 +259,7 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``13-tree-and-balancing.rst``, ``14-antennas-and-header-loop.rst``, ``15-release-run.rst``,
 ``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``,
 ``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``,
-``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``.
+``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``,
+``24-release-run-earlier-guides.rst``.
 The layout picture,
 ``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 22, before its ECO).

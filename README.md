@@ -32,7 +32,13 @@ rerouted), moves far clock sinks and adds useful skew. But the ECO's reroute
 sent some nets far round the crowded band, and its layout is worse than run
 21's on setup and slew: run 22's sign-off passed antenna and clocks (clock
 slew at tt) but read setup at ss -0.821 ns on 23 endpoints and 190 slew pins
-at ss. Main's flow therefore does not rebuild release 1.0's layout; see
+at ss. Since d92be28 the ECO gives nets that its incremental global route
+sends out of their pins' box their guides from before the round: in run 24
+(from an empty build folder on a new machine) the setup round's route,
+extracted at ss with one net still unrouted, met setup (+0.017 ns on
+clk_core) with no slew or capacitance pin, by the flow's own report. Run 24
+ended before its ECO did, on that one net (fixed in 834a74d, not yet run),
+so it has no sign-off, and main's flow still has no signed-off layout; see
 Status.
 
 ## Targets and results
@@ -96,6 +102,23 @@ check in about 15 minutes.
 Open, and not signed off. Each miss stands in `signoff/pending` with its
 latest sign-off figure (run 21's, the release; run 22's where it differs).
 
+- Runs 23 and 24 (main's flow at 62a8337 and d92be28, each from an empty
+  build folder, the ECO at 4d719b2): the final layout came out byte for byte
+  as run 22's both times. The ECO's reroute now keeps the nets on their
+  earlier paths (111 of the 114 nets that the incremental global route sent
+  out of their pins' box), which three trials on run 22's layout chose
+  (run 23's record). Run 24's setup-round route ended at 16 markers after
+  20 iterations, all on one new net, a slew repeater's input across lane
+  0's state memory, which as a new net had taken its pins' box as guides
+  and was routed through the macro. A probe on that database (that net
+  without wires, before the hold round and antenna passes) read setup at ss
+  +0.017 ns on clk_core, hold at ss -0.038 ns on 1 endpoint, 0 slew and 0
+  capacitance pins, and clk_core arrivals from 5.008 to 5.701 ns at ss
+  (0.693 ns, SRAM clock pins counted; the clock report, which judges the
+  limit, was not run). 834a74d keeps the global route's guides for a new
+  net whose pins' box holds an SRAM; it has not been run. Run 24 was
+  stopped in the marker step's session with the session's time: no ECO
+  database, sign-off or own checks.
 - Run 22 (main's flow at 453d1f8, from an empty build folder; main's ECO
   script was then restructured in 8e327ca without a change in what it does,
   checked up to its reroute): the route
@@ -121,10 +144,13 @@ latest sign-off figure (run 21's, the release; run 22's where it differs).
   downsized to `clkbuf_8` (its registers' worse of D and launch slack
   -0.023 to +0.025 ns) and sizing in place, +0.015 ns in all. What run 22
   lost after its reroute is the detour above.
-- The ECO's reroutes converge: after a stop on a pin without access
-  (DRT-1231, every round so far on `g_lane[1].u_check_lane.write_valid_reg`)
-  the route goes on in a new session, and every round of runs 21 and 22
-  reached 0 markers.
+- The ECO's reroutes: after a stop on a pin without access (DRT-1231,
+  every round so far on `g_lane[1].u_check_lane.write_valid_reg`) the route
+  goes on in a new session; every round of runs 21 and 22 reached 0
+  markers. On earlier guides (run 23's trial M) the setup round's route
+  came to 1 marker and stayed there from iteration 39 to at least 55, and
+  run 24's stopped at 16 markers on one net (above); each attempt now runs
+  20 iterations and hands the nets at its markers to a new session.
 - Clock insertion misses 3.5 ns at ss: 5.37 ns for clk_core and 5.89 ns for
   scan_clk in run 21's clock report (run 09: 7.78); tt and ff pass. The
   builder's tree for the clock gates and SRAMs about doubles its load at
@@ -135,8 +161,11 @@ latest sign-off figure (run 21's, the release; run 22's where it differs).
   14's record).
 - Skew within clk_core at ss passes in run 21 at 0.593 ns, close to the 0.6
   ns limit, and fails in run 22 at 0.672 ns: the ECO's useful skew after the
-  CRC step gates made their registers the latest sinks (5.441 ns). It looks
-  at setup slack only and must also keep to the skew limit.
+  CRC step gates made their registers the latest sinks (5.441 ns). Since
+  d92be28 a gate is delayed only while its registers' latest arrival at ss
+  stays within the clock's latest before the round or its earliest plus 0.55
+  ns; in runs 23 and 24 that kept lane 1's step gate undelayed (5.631 ns
+  against the bound 5.623) and let lane 0's through (5.322 to 5.540 ns).
 - Clock slew at tt is 186.44 ps on 8 register clock pins at run 21's
   sign-off, all loads of one leaf of lane 0's configuration clock whose
   registers spread over about 330 x 260 um. Run 22's ECO moves register
@@ -151,9 +180,13 @@ latest sign-off figure (run 21's, the release; run 22's where it differs).
   suffices, else a buffer with a diode before the violating pin, then up to
   two local passes after each round's route (175, then 14 and 2 nets, then
   0; the hold round 1, then 0).
-- A run from an empty build folder now takes about 2 hours 10 minutes to the
+- A run from an empty build folder took about 2 hours 10 minutes to the
   final layout and about 3 hours to the end of the ECO's reports (run 22,
-  mostly alone on the machine), then about 45 minutes of sign-off.
+  mostly alone on the machine), then about 45 minutes of sign-off; 1 hour 22
+  minutes to the final layout in run 23. Run 24, on the machine that
+  replaced it, took 2 hours 31 minutes to the same layout (its detailed
+  route 1 hour 52 minutes against run 23's 62 minutes, both at 8 threads),
+  and its ECO's route iterations 2 to 3 minutes each.
 - DRC passes in run 21's sign-off, which did not check density.
 - The design is larger than planned: 47,750 synthesized cells against about
   37,000, 72,480 in run 21's layout and 72,282 in run 22's (taps, fill and
