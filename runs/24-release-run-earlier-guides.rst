@@ -74,7 +74,7 @@ macro, and the detailed router ran it through the macro's obstructions.
 The marker step then gave it the same box in session 3, so it is expected
 to end the same way. Cause found; fix in 834a74d: a new net whose pins' box
 holds an SRAM keeps the global route's guides, and a marker net whose box
-holds one is rerouted on the guides it has. Not yet run.
+holds one is rerouted on the guides it has (see the third ECO below).
 
 Timing of session 2's route (a probe)
 -------------------------------------
@@ -105,7 +105,25 @@ was not run on it.
 Where it stands
 ---------------
 
-Session 3 was still rerouting ``eco_slew_net_131347`` in its pins' box when
-the session's time ran out, and the run was stopped with it: no ECO
-database, no sign-off and no own checks for run 24. The next run starts the
-ECO from run 24's final layout (or any empty build folder) at 834a74d.
+Session 3 rerouted ``eco_slew_net_131347`` in the same pins' box (105
+markers after its iteration 0), and the run was stopped at 01:49 to start
+the third ECO below: no ECO database, no sign-off and no own checks for
+the second ECO. The next run starts the ECO from run 24's final layout (or
+an empty build folder) at 834a74d.
+
+Third ECO (834a74d), stopped
+----------------------------
+
+To see the fix at work, ``make signoff`` was started again in the same clone
+at 834a74d at 01:49 (the ECO alone was redone). The setup round printed the
+same figures up to its guides; then::
+
+   Guides: eco_slew_net_231348, 2 pins, global route left their box by 13.8 um; keeps them, since its pins' box holds a macro
+   Guides: eco_slew_net_131347, 2 pins, global route left their box by 186.3 um; keeps them, since its pins' box holds a macro
+   Guides: eco_antenna_net_231328, 2 pins, global route left their box by 62.1 um; takes its pins' box, 41.4 x 27.6 um
+   ECO: 404 cells added, 330 nets rerouted
+
+After the same stop on ``write_valid_reg``, session 2 gave 3,894, 586, 501,
+200, 128 and 114 markers after iterations 0 to 5 (the second ECO: 4,111,
+741, 624, 288, 194 and 175). The run was stopped at 02:21 in iteration 6, to
+end the session between runs; it has no ECO database either.

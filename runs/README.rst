@@ -241,8 +241,9 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - not measured after the ECO
    * - 24
      - d92be28 (to the final layout, from an empty build folder); ECO at
-       4d719b2
-     - ECO setup round's route (session 2); stopped in session 3
+       4d719b2 and 834a74d
+     - ECO setup round's route (session 2); stopped in session 3, and the
+       ECO of 834a74d in its route
      - +0.017 (ss, extracted, session 2's route with one net unrouted, flow
        report); -0.114 before the ECO
      - 0.000 (same probe)

@@ -37,8 +37,8 @@ sends out of their pins' box their guides from before the round: in run 24
 (from an empty build folder on a new machine) the setup round's route,
 extracted at ss with one net still unrouted, met setup (+0.017 ns on
 clk_core) with no slew or capacitance pin, by the flow's own report. Run 24
-ended before its ECO did, on that one net (fixed in 834a74d, not yet run),
-so it has no sign-off, and main's flow still has no signed-off layout; see
+ended before its ECO did, stalled on that one net and then restarted with
+its fix (834a74d), so it has no sign-off, and main's flow still has no signed-off layout; see
 Status.
 
 ## Targets and results
@@ -116,9 +116,11 @@ latest sign-off figure (run 21's, the release; run 22's where it differs).
   capacitance pins, and clk_core arrivals from 5.008 to 5.701 ns at ss
   (0.693 ns, SRAM clock pins counted; the clock report, which judges the
   limit, was not run). 834a74d keeps the global route's guides for a new
-  net whose pins' box holds an SRAM; it has not been run. Run 24 was
-  stopped in the marker step's session with the session's time: no ECO
-  database, sign-off or own checks.
+  net whose pins' box holds an SRAM; started again on run 24's final
+  layout, it kept both repeater nets on their global route and its route
+  had 114 markers after iteration 5 (175 without it), when it was stopped
+  with the session's time. Run 24 has no ECO database, sign-off or own
+  checks.
 - Run 22 (main's flow at 453d1f8, from an empty build folder; main's ECO
   script was then restructured in 8e327ca without a change in what it does,
   checked up to its reroute): the route
