@@ -636,12 +636,44 @@ proc is_clock_net {net} {
   return 0
 }
 
+# A new cell onto the site of the row under a place, in the row's orientation, ahead of
+# legalization. A diode set down at a pin's centre stands half a row off the grid, with its
+# rails across its neighbours'; in run 25 the router's pin access, which follows each change to
+# the database once a session has routed, found no access point on such a diode
+# (eco_antenna_diode_418, DRT-0073) and the session aborted.
+proc place_on_row {inst x y} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_distance 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set distance [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y >= [$box yMax] ? $y - [$box yMax] + 1 : 0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no row under [$inst getName] at $x $y"
+  }
+  set box [$best getBBox]
+  set site_width [[$best getSite] getWidth]
+  set column [expr {($x - [$box xMin]) / $site_width}]
+  set max_column [expr {([$box xMax] - [$box xMin] - [[$inst getMaster] getWidth]) / $site_width}]
+  set column [expr {max(0, min($column, $max_column))}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$box xMin] + $column * $site_width}] [$box yMin]
+}
+
 # A diode at a place, on a net (far-side nets are kept from changes otherwise)
 proc add_diode {net x y} {
   global diode_master
   set block [ord::get_db_block]
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_master] eco_antenna_diode_[incr ::eco_diode_count]]
-  $diode setLocation $x $y
+  place_on_row $diode $x $y
   $diode setPlacementStatus PLACED
   with_far_nets_open {
     [$diode findITerm DIODE] connect $net
@@ -729,6 +761,18 @@ proc repair_antennas_beside {violations} {
           -load_pins $load_pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
           -buffer_name eco_antenna_buffer_[incr ::eco_antenna_buffer_count] -net_name eco_antenna_net_$::eco_antenna_buffer_count
       }
+      # The new buffer drives the violating pins (its name may carry a suffix: names restart
+      # in each session)
+      set buffer ""
+      foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell} {
+        error "antenna repair: no $cell before $net_name's violating pins"
+      }
+      place_on_row $buffer {*}[$buffer getLocation]
       # The long wire now ends at the buffer's input, which has no diffusion of its own: a diode
       # beside it (run 22's trials: 4 of 20 buffered nets at 429 to 997 without one)
       add_diode $net $x $y
