@@ -35,7 +35,7 @@ cts: $(foreach mode,$(MODES),$(foreach corner,slow fast,$(FLOW_BUILD)/cts/timing
 route: $(ROUTE_DB)
 final: $(FLOW_BUILD)/final/gateway_engine.gds \
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_BUILD)/final/timing_$(mode)_$(corner).rpt))
-eco: $(FLOW_BUILD)/eco/gateway_engine.gds \
+eco: $(FLOW_BUILD)/eco/gateway_engine.gds $(FLOW_BUILD)/eco/gateway_engine.png \
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW_BUILD)/eco/timing_$(mode)_$(corner).rpt))
 
 # $(call backend_run,log,command): as flow.mk's run, showing this flow's summary lines
@@ -91,7 +91,7 @@ $(ROUTE_DB): $(STAMPS)/route_detail
 
 # Fill and the final database
 $(STAMPS)/final: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) flow/finish.tcl $(BACKEND_COMMON))
+	$(call stamp,$(ROUTE_DB) flow/finish.tcl flow/picture.tcl $(BACKEND_COMMON))
 
 $(FINAL_DB): $(STAMPS)/final
 	$(call backend_run,$(FLOW_BUILD)/final/layout.log,env FINISH_STEP=layout $(OPENROAD) -no_init -exit flow/finish.tcl)
@@ -119,6 +119,10 @@ $(ECO_DB): $(STAMPS)/eco_hold
 	$(call backend_run,$(FLOW_BUILD)/eco/hold.log,env ECO_STEP=hold $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(FLOW_BUILD)/eco/gateway_engine.def $(FLOW_BUILD)/eco/gateway_engine.v: $(ECO_DB) ;
+
+# The ECO layout's picture (the final stage draws its own)
+$(FLOW_BUILD)/eco/gateway_engine.png: $(ECO_DB) flow/picture.tcl
+	$(call backend_run,$(FLOW_BUILD)/eco/picture.log,env PICTURE_STAGE=eco $(OPENROAD) -no_init -exit flow/picture.tcl)
 
 # Parasitics, GDS and timing reports, the same for the final and the ECO database.
 # $(call finish_views,stage)

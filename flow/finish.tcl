@@ -22,35 +22,8 @@ switch $step {
     write_netlist $stage_dir/$design.v
 
     # Layout picture
-    # Rows, fill, taps, decap and the supply grid would hide the cells, so they are taken out
-    # of the session's copy once the database is written.
-    foreach row [$block getRows] {
-      odb::dbRow_destroy $row
-    }
-    foreach fill [$block getFills] {
-      odb::dbFill_destroy $fill
-    }
-    foreach inst [$block getInsts] {
-      if {[regexp {__(fill|tapvpwrvgnd|decap)_} [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
-      foreach wire [$net getSWires] {
-        odb::dbSWire_destroy $wire
-      }
-      foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-          odb::dbBPin_destroy $pin
-        }
-      }
-    }
-    # Cells narrower than a pixel are not drawn, so the picture is taken at twice the size and
-    # scaled down
-    set ::env(QT_QPA_PLATFORM) offscreen
-    save_image -width 2400 $stage_dir/${design}_large.png
-    exec convert $stage_dir/${design}_large.png -resize 1200x $stage_dir/$design.png
-    file delete $stage_dir/${design}_large.png
+    source [file join [file dirname [info script]] picture.tcl]
+    layout_picture $block $stage_dir/$design.png
   }
 
   extract {
