@@ -98,7 +98,8 @@ $(FINAL_DB): $(STAMPS)/final
 
 $(FLOW_BUILD)/final/gateway_engine.def $(FLOW_BUILD)/final/gateway_engine.v $(FLOW_BUILD)/final/gateway_engine.png: $(FINAL_DB) ;
 
-# ECO on the extracted final layout: setup at the slow corner, then hold at the fast corner
+# ECO on the extracted final layout: setup at the slow corner, hold at the fast corner, then slew
+# at the slow corner
 ECO_SETUP_DB := $(FLOW_BUILD)/eco/setup/gateway_engine.odb
 
 $(STAMPS)/eco_setup: $(FINAL_DB) $(FLOW_BUILD)/final/gateway_engine_ss_100C_1v60.spef FORCE
@@ -111,12 +112,25 @@ $(ECO_SETUP_DB): $(STAMPS)/eco_setup
 $(FLOW_BUILD)/eco/setup/gateway_engine_ff_n40C_1v95.spef: $(ECO_SETUP_DB) flow/finish.tcl
 	$(call backend_run,$(FLOW_BUILD)/eco/setup/extract_fast.log,env FINISH_STEP=extract STAGE_DIR=$(FLOW_BUILD)/eco/setup CORNER=fast $(OPENROAD) -no_init -exit flow/finish.tcl)
 
+ECO_HOLD_DB := $(FLOW_BUILD)/eco/hold/gateway_engine.odb
+
 $(STAMPS)/eco_hold: $(ECO_SETUP_DB) $(FLOW_BUILD)/eco/setup/gateway_engine_ff_n40C_1v95.spef FORCE
 	$(call stamp,$(ECO_SETUP_DB) $(FLOW_BUILD)/eco/setup/gateway_engine_ff_n40C_1v95.spef constraints/func.sdc \
 	  $(FLOW_BUILD)/scan/chains.json flow/eco.tcl flow/far_nets.tcl $(BACKEND_COMMON))
 
-$(ECO_DB): $(STAMPS)/eco_hold
+$(ECO_HOLD_DB): $(STAMPS)/eco_hold
 	$(call backend_run,$(FLOW_BUILD)/eco/hold.log,env ECO_STEP=hold $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(FLOW_BUILD)/eco/hold/gateway_engine_ss_100C_1v60.spef: $(ECO_HOLD_DB) flow/finish.tcl
+	$(call backend_run,$(FLOW_BUILD)/eco/hold/extract_slow.log,env FINISH_STEP=extract STAGE_DIR=$(FLOW_BUILD)/eco/hold CORNER=slow $(OPENROAD) -no_init -exit flow/finish.tcl)
+
+# The slew round, last, writes the ECO database and checks the scan chains on it
+$(STAMPS)/eco_slew: $(ECO_HOLD_DB) $(FLOW_BUILD)/eco/hold/gateway_engine_ss_100C_1v60.spef FORCE
+	$(call stamp,$(ECO_HOLD_DB) $(FLOW_BUILD)/eco/hold/gateway_engine_ss_100C_1v60.spef constraints/func.sdc \
+	  $(FLOW_BUILD)/scan/chains.json flow/eco.tcl flow/far_nets.tcl $(BACKEND_COMMON))
+
+$(ECO_DB): $(STAMPS)/eco_slew
+	$(call backend_run,$(FLOW_BUILD)/eco/slew.log,env ECO_STEP=slew $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(FLOW_BUILD)/eco/gateway_engine.def $(FLOW_BUILD)/eco/gateway_engine.v: $(ECO_DB) ;
 

@@ -1,14 +1,19 @@
-# ECO on the finished layout in two rounds chosen by ECO_STEP: setup at the slow corner on the
-# final database, then hold at the fast corner on the result, each from extracted parasitics
+# ECO on the finished layout in three rounds chosen by ECO_STEP: setup at the slow corner on the
+# final database, hold at the fast corner on its result, then slew at the slow corner on that,
+# each from extracted parasitics. The hold round sees only the fast corner, and in run 25 its
+# delay cells (dlygate4sd3_1) drove 200 to 350 um of wire to SRAM data pins, 2.09 ns at ss
+# against 1.0: the slew round finds them at ss and puts repeaters in.
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] far_nets.tcl]
 
 set step $::env(ECO_STEP)
 set eco_dir $build_dir/eco
-set source_dir [expr {$step eq "setup" ? "$build_dir/final" : "$eco_dir/setup"}]
-set target_dir [expr {$step eq "setup" ? "$eco_dir/setup" : $eco_dir}]
-set corner [expr {$step eq "setup" ? "slow" : "fast"}]
-set path_delay [expr {$step eq "setup" ? "max" : "min"}]
+set source_dir [dict get {setup final hold eco/setup slew eco/hold} $step]
+set source_dir $build_dir/$source_dir
+set target_dir [dict get {setup eco/setup hold eco/hold slew eco} $step]
+set target_dir $build_dir/$target_dir
+set corner [expr {$step eq "hold" ? "fast" : "slow"}]
+set path_delay [expr {$step eq "hold" ? "min" : "max"}]
 file mkdir $target_dir
 
 # A round's routing goes on in a new session after a stop on a pin without access (eco_route):
@@ -1190,7 +1195,7 @@ proc violations {} {
 
 if {$resume eq ""} {
   record "ECO round for $step at [dict get $corner_names $corner], before: [design_counts]"
-  record "[expr {$step eq "setup" ? "Setup" : "Hold"}]\n[slack_table $path_delay $corner]"
+  record "[expr {$step eq "hold" ? "Hold" : "Setup"}]\n[slack_table $path_delay $corner]"
   record "Electrical violations: [electrical_counts]"
   set antenna_before [antenna_violations $target_dir/antenna_before.rpt]
   record "Antenna violations: [dict size $antenna_before] nets"
@@ -1225,7 +1230,10 @@ if {$resume ne ""} {
   route_round $resume
 } elseif {$step eq "setup" && !$size_for_setup} {
   record "Setup repair is not run on the routed layout."
-} elseif {![violations] && ($step ne "setup" || ![sta::max_slew_violation_count]) && ![dict size $antenna_before]} {
+} elseif {$step eq "slew" && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]
+          && ![dict size $antenna_before]} {
+  record "Nothing to repair in this round."
+} elseif {![violations] && ($step eq "hold" || ![sta::max_slew_violation_count]) && ![dict size $antenna_before]} {
   record "Nothing to repair in this round."
 } else {
   # Room for new cells
@@ -1287,6 +1295,14 @@ if {$resume ne ""} {
       lassign [fit_in_place $before $fit_sites 0] fitted crowded
       record "Sizing with room made: [llength $crowded] resized cells do not fit in place\n[slack_table $path_delay $corner]"
     }
+  } elseif {$step eq "slew"} {
+    # Drivers of pins over their slew limit at ss: a larger size where one fits within
+    # slew_fit_sites, else a repeater halfway to the loads, as in the setup round. Setup
+    # itself is not repaired here.
+    set resized [size_for_slew $before $slew_fit_sites]
+    record "Sizing for slew: $resized cells resized"
+    set repeaters [repeat_slow_nets]
+    record "Repeaters for slew: $repeaters"
   } else {
     repair_timing -hold -hold_margin 0.05
     record "Delay cells before hold endpoints that repair_timing left: [delay_hold_endpoints]"
@@ -1392,7 +1408,7 @@ if {$resume ne ""} {
   route_round route
 }
 
-if {$step eq "hold"} {
+if {$step eq "slew"} {
   record "Scan chains: [check_chains $build_dir/scan/chains.json] flops traced from scan_in to scan_out"
 }
 close $report
