@@ -601,8 +601,8 @@ pins (see below), rerouting only the nets it touches.
 ECO
 ---
 
-The ECO works on the extracted final layout in two rounds, setup at ss and
-hold at ff, each in sessions of one corner. Every change keeps the rest of the
+The ECO works on the extracted final layout in three rounds, setup at ss,
+hold at ff and slew at ss, each in sessions of one corner. Every change keeps the rest of the
 layout in place: cells that the round does not add or resize are locked in
 legalization, and only the nets whose pins changed or moved lose their wires.
 A route that stops on a pin without access (DRT-1231) goes on in a new
@@ -639,10 +639,22 @@ The setup round, in order:
   driver and its loads.
 
 The hold round repairs hold at ff with a 0.05 ns margin and puts a delay cell
-before each endpoint that ``repair_timing`` leaves failing (RSZ-0064). After
-each round's route, up to two local antenna passes repair what the route left
-beside the pins again, since a whole-net reroute can move a violation to
-another gate of the same net.
+before each endpoint that ``repair_timing`` leaves failing (RSZ-0064). It sees
+only ff, where its cells' slews stayed within the limit: in run 25 its
+``dlygate4sd3_1`` cells drove 200 to 350 um of wire to lane 1's routing memory
+data pins, and the extracted layout had 8 pins over the slew limit at ss
+(worst 2.09 ns against 1.0) and one over its capacitance limit. So a slew
+round at ss, on the hold round's extracted layout, ends the ECO: each driver
+of a pin over its slew limit takes a larger size where one fits within 20
+sites, else its net gets a repeater halfway to its loads, as in the setup
+round; it repairs neither setup nor hold. After each round's route, up to two
+local antenna passes repair what the route left beside the pins again, since
+a whole-net reroute can move a violation to another gate of the same net. New
+diodes and antenna buffers are set onto the site of the row under their
+place, in the row's orientation, before legalization: a diode set down at a
+pin's centre stood half a row off the grid, and in run 25 the router's pin
+access, which follows each change once a session has routed, found no access
+point on one (DRT-0073) and the session aborted.
 
 Each round's reroute keeps nets on their earlier paths. The incremental global
 route sees the tiles that the routed layout fills as full and goes round them:
