@@ -86,8 +86,11 @@ set added_classes [list \
   "clock ports and trunks"   {^((clk_core|pclk|scan_clk)_input_buffer\d*|core_clock_root_buffer\d*|\w+_trunk_\d+)$} \
                                                                               $buffer_masters \
   "clock balance delays"     {^clock_balance_\w+$}                            $buffer_masters \
-  "hold buffers"             {^hold\d+$}                                      $buffer_masters \
-  "antenna diodes"           {^ANTENNA_\w+$}                                  {__diode_\d+$} \
+  "hold buffers"             {^(hold\d+|eco_hold_delay_\d+)$}                 $buffer_masters \
+  "antenna diodes"           {^(ANTENNA_\w+|eco_antenna_diode_\d+)$}          {__diode_\d+$} \
+  "antenna buffers"          {^eco_antenna_buffer_\d+$}                       $buffer_masters \
+  "slew repeaters"           {^eco_slew_repeater_\d+$}                        $buffer_masters \
+  "useful-skew buffers"      {^eco_skew_buffer_\d+$}                          $buffer_masters \
 ]
 set added_names [lmap {class name_pattern master_pattern} $added_classes {set class}]
 set apart_classes [list \
