@@ -252,6 +252,17 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - route stage 0 markers; ECO session 2 16 markers, all on one new net
        through an SRAM
      - 794,732 (same probe)
+   * - 25
+     - d92be28 (run 24's final layout); ECO setup round at f1699db, hold
+       and slew rounds, sign-off and own checks at ccbfd0e (two stamps
+       rewritten by hand, see the record); trial T on a copy
+     - sign-off and own checks
+     - +0.016 (sign-off); +0.016 (flow report, extracted)
+     - 0.000 (flow report)
+     - passes at every corner in both modes, worst +0.031 at ff (sign-off)
+     - 281 (global route, as run 22)
+     - 0 markers after each ECO round, 0 antenna nets (sign-off passes drc, routing and antenna)
+     - 796,506 (after the ECO)
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -261,6 +272,6 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``,
 ``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``,
 ``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``,
-``24-release-run-earlier-guides.rst``.
-The layout picture,
-``layout.png``, is drawn by ``flow/finish.tcl`` in the final stage (run 22, before its ECO).
+``24-release-run-earlier-guides.rst``, ``25-eco-slew-round.rst``.
+The layout picture, ``layout.png``, is run 25's ECO layout, drawn by
+``flow/picture.tcl`` (``build/eco/gateway_engine.png``, part of ``make eco``).
