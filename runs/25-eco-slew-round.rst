@@ -32,10 +32,14 @@ to 0 markers, and then aborted in its first antenna pass::
 
 The error came from the router's pin access, which, once a session has run
 ``detailed_route``, follows each change to the database; it was raised
-inside a parallel region, so the script could not catch it. Cause: the
+inside a parallel region, so the script could not catch it. The cause, by
+reasoning (the aborted session wrote no database, so the diode's place was
+not seen): the
 antenna repair set each new diode with its origin at the pin's centre, that
 is off the site grid and up to half a row off the rows, in the default
-orientation, before legalization; one such diode had no access point. Fix
+orientation, before legalization, and one such diode found no access point.
+With the fix the same round went past that pass in trial T and in the second
+ECO below. Fix
 (f1699db): new diodes and antenna buffers are set onto the site of the row
 under that place, in the row's orientation, before legalization. A test on
 the setup round's database put the diodes of two nets and one antenna buffer
