@@ -243,6 +243,7 @@ raised by the ECO's useful skew, whose bound does not count the SRAM clock
 pins). No run has yet gone from an empty build folder to the sign-off in one
 ``make signoff`` at the landing commit; on this machine that takes about 5
 hours 30 minutes (about 2 hours 31 minutes to the final layout, 2 hours of
-ECO, an hour of sign-off). ``make signoff`` went on to run the own checks
-again after the sign-off; they were stopped with the session if not done,
-and the figures above are those run by hand.
+ECO, an hour of sign-off). ``make signoff`` then ran the own checks again after the sign-off, on the
+same layout, and they gave the same results (scan shift, four-state and the
+three self-tests pass; the clock report fails with the same figures); the
+target ended with an error for the clock report, at 08:03.

@@ -36,7 +36,8 @@ at ccbfd0e on run 25's ECO layout: run 24's final layout (d92be28, from an
 empty build folder, byte for byte as runs 22 and 23) through the ECO's setup
 round at f1699db and its hold and slew rounds at ccbfd0e, with two stamps
 rewritten by hand (see its record). "Run 25 own checks" are the project's
-checks on the same layout, run by hand beside that sign-off. "Run 21
+checks on the same layout, run by hand beside that sign-off and again by
+`make signoff` after it, with the same results. "Run 21
 sign-off" and "run 21 own checks" are the same on release 1.0's layout (run
 16's final layout through the ECO of 37d37c6).
 
@@ -167,7 +168,7 @@ here.
   and redoes every stage of an existing build folder, so it waits for the
   next change to placement.
 - Run 25's own checks ran by hand beside its sign-off, with their own output
-  folders, on the same layout, rather than after it in `make signoff`.
+  folders, and again in `make signoff` after it, with the same results.
 
 ## Release 1.0
 
