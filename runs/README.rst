@@ -263,6 +263,18 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 281 (global route, as run 22)
      - 0 markers after each ECO round, 0 antenna nets (sign-off passes drc, routing and antenna)
      - 796,506 (after the ECO)
+   * - 26
+     - c251395, one ``make signoff`` from an empty build folder (hold and
+       slew rounds read 1ff25ce's ECO script, see the record); trial U at
+       1ff25ce on a copy of run 25's build folder
+     - sign-off and own checks; trial U to its clock report
+     - +0.016 (sign-off; layout byte for byte as run 25's); trial U +0.019
+       (flow report)
+     - 0.000 (flow report)
+     - passes at every corner in both modes (sign-off); trial U +0.037 at ff
+     - 281 (global route, as run 22)
+     - 0 markers after each ECO round, 0 antenna nets (sign-off)
+     - 796,506 (as run 25)
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -272,6 +284,7 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``16-repair-after-diodes.rst``, ``17-release-run.rst``, ``18-trials-beside-run-17.rst``,
 ``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``,
 ``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``,
-``24-release-run-earlier-guides.rst``, ``25-eco-slew-round.rst``.
-The layout picture, ``layout.png``, is run 25's ECO layout, drawn by
+``24-release-run-earlier-guides.rst``, ``25-eco-slew-round.rst``,
+``26-run-from-empty-and-skew-trial.rst``.
+The layout picture, ``layout.png``, is run 25's ECO layout (run 26's is byte for byte the same), drawn by
 ``flow/picture.tcl`` (``build/eco/gateway_engine.png``, part of ``make eco``).

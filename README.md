@@ -9,22 +9,22 @@ timeouts go to the safety island as 16-bit events. The block is built in
 sky130hd on an 83.3 MHz core clock, with eight SRAM macros, from SystemVerilog
 RTL through the project's own Yosys and OpenROAD scripts.
 
-![routed layout, run 25 (the ECO layout: run 24's final layout, flow at d92be28 from an empty build folder, through the ECO of f1699db and ccbfd0e)](runs/layout.png)
+![routed layout, run 25 (the ECO layout: run 24's final layout, flow at d92be28 from an empty build folder, through the ECO of f1699db and ccbfd0e); run 26's, from an empty build folder, is byte for byte the same](runs/layout.png)
 
-Run 25's ECO layout passes the sign-off: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` at ccbfd0e printed `SIGNOFF PASS gateway_engine`
-(29 checks passed; frozen, rebuilt, levels, faults and record not applicable), with setup met at
-ss (+0.016 ns), hold at every corner in both modes, no slew, capacitance or
-antenna violation, and drc, lvs, routing, rtl, equiv, gatesim, IR and power
-among the passes. The block is still **not finished**: the project's own
-clock report fails at ss, where clock insertion is 5.429 ns for clk_core
-against 3.5 (after four attempts at the tree) and skew within clk_core 0.666
-ns against 0.6; tt, ff and every crossing pair pass, and scan shift and
-four-state pass. And run 25's layout was not made by one `make signoff` from
-an empty build folder: its final layout is run 24's (d92be28, from an empty
-build folder), its ECO's setup round ran at f1699db and its hold and slew
-rounds at ccbfd0e, with two stamps rewritten by hand so that make kept the
-earlier stages (see its record and Status).
+Run 26 made the whole layout with one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from an empty build folder (started at c251395), and
+its sign-off printed `SIGNOFF PASS gateway_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Its final and ECO layouts are byte for
+byte run 25's, so run 25's figures stand: setup met at ss (+0.016 ns), hold
+at every corner in both modes, no slew, capacitance or antenna violation,
+and drc, lvs, routing, rtl, equiv, gatesim, IR and power among the passes.
+One caveat on "one command": the clone was moved to 1ff25ce while the ECO's
+setup round ran, so its hold and slew rounds read that commit's ECO script,
+whose only change (a useful-skew bound, taken back out by 9d9e323) is in the
+setup round (see run 26's record). The block is still **not finished**: the
+project's own clock report fails at ss, where clock insertion is 5.429 ns
+for clk_core against 3.5 (after four attempts at the tree) and skew within
+clk_core 0.666 ns against 0.6 (0.605 ns in trial U, not signed off); tt, ff
+and every crossing pair pass, and scan shift and four-state pass.
 
 Release 1.0 (run 21, tagged `v1.0`) is unchanged; see Status and Release 1.0.
 
@@ -35,7 +35,7 @@ Figures from the run and commit named in each row; runs are recorded in
 at ccbfd0e on run 25's ECO layout: run 24's final layout (d92be28, from an
 empty build folder, byte for byte as runs 22 and 23) through the ECO's setup
 round at f1699db and its hold and slew rounds at ccbfd0e, with two stamps
-rewritten by hand (see its record). "Run 25 own checks" are the project's
+rewritten by hand (see its record). Run 26 made the same layout, byte for byte, with one `make signoff` from an empty build folder, and its sign-off's figures (`runs/signoff.csv`) are run 25's. "Run 25 own checks" are the project's
 checks on the same layout, run by hand beside that sign-off and again by
 `make signoff` after it, with the same results. "Run 21
 sign-off" and "run 21 own checks" are the same on release 1.0's layout (run
@@ -105,13 +105,15 @@ here.
   every other check passing. Since ccbfd0e a slew round at ss ends the ECO
   (sizing, else a repeater); in run 25 it put in 4 repeaters and sized 2
   cells for 12 slew pins and 1 capacitance pin, and rerouted to 0 markers.
-  Run 25's layout is not one `make signoff` from an empty build folder:
-  its final layout is run 24's (d92be28, byte for byte as runs 22 and 23),
-  its setup round ran at f1699db and its hold and slew rounds at ccbfd0e,
-  with the setup round's and the final stage's stamps rewritten by hand so
-  that make kept them (the setup round does the same at both commits, and
-  the final stage, redone, gave the same database). A run of the whole flow
-  from an empty build folder at the landing commit has not been made.
+  Run 25's layout was not one `make signoff` from an empty build folder
+  (its final layout is run 24's, its setup round ran at f1699db and its hold
+  and slew rounds at ccbfd0e, with two stamps rewritten by hand). Run 26 is
+  one `make signoff` from an empty build folder in a clean clone, started at
+  c251395, and gave both layouts byte for byte; its hold and slew rounds read
+  1ff25ce's ECO script, since the clone was moved there while the setup round
+  ran (that commit changes only the setup round's useful skew, and 9d9e323
+  takes it back out). A run whose every stage read one commit has not been
+  made.
 - Clock insertion misses 3.5 ns at ss: 5.429 ns for clk_core and 5.960 ns
   for scan_clk in run 25's clock report (run 21: 5.370 and 5.890; run 09:
   7.78); tt and ff pass. The builder's tree for the clock gates and SRAMs
@@ -120,17 +122,21 @@ here.
   1 ns off on placement estimates and at global route (3.51 and 4.44 ns) but
   its skew at global route (0.827 ns) broke the 0.6 ns limit, so it is not
   in the flow (run 14's record).
-- Skew within clk_core at ss: 0.666 ns in run 25's clock report against 0.6
-  (run 21: 0.593, run 22: 0.672), from lane 0's state memory clock pin
-  (4.763 ns) to lane 0's CRC term registers behind the CRC step gate that
-  the ECO's useful skew delays (5.429 ns). The ECO bounds that delay by the
-  register clock pins' late arrivals alone (bound 5.623 ns), which miss the
-  earlier SRAM clock pins that the clock report counts. tt (0.400) and ff
-  (0.266) pass, and so does every crossing pair (within -0.316 to +0.243 ns).
+- Skew within clk_core at ss: 0.666 ns in run 25's and run 26's clock report
+  against 0.6 (run 21: 0.593, run 22: 0.672), from lane 0's state memory
+  clock pin (4.763 ns) to lane 0's CRC term registers behind the CRC step
+  gate that the ECO's useful skew delays (5.429 ns). The ECO's bound lets a
+  branch reach the clock's latest arrival before the round (5.623 ns
+  derated), though the sinks already span 0.592 ns without derates; and the
+  buffer's delay came out 0.343 ns on the sign-off's parasitics against
+  0.218 ns estimated (run 26's record). Trial U (1ff25ce, not signed off,
+  taken back out) bounded the branch by the earliest sink plus 0.45 ns and
+  read 0.605 ns. tt (0.400) and ff (0.266) pass, and so does every crossing
+  pair (within -0.316 to +0.243 ns).
 - The ECO takes about 2 hours on this machine (run 25: setup
   round 71 minutes, hold round 38, slew round 11), the sign-off about an
   hour at 8 jobs (drc ends last, at about 62 minutes), and a run from an
-  empty build folder about 2 hours 31 minutes to the final layout (run 24);
+  empty build folder about 2 hours 31 minutes to the final layout (run 24; run 26, with a trial beside it, took about 3 hours 13 minutes);
   about 5 hours 30 minutes in all, more than a session leaves after setting
   up. The same stages took about 2 hours 10 minutes to the final layout and
   45 minutes of sign-off on the earlier machine (run 22).
