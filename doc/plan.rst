@@ -614,15 +614,22 @@ The setup round, in order:
   sibling leaf (same input net) at under half the distance; clock gates stay
   where the tree put them;
 - useful skew behind clock gates: a gate whose registers hold failing
-  endpoints, and launch with at least 0.5 ns of slack, gets a ``clkbuf_2``
-  after it, unless its registers' latest clock arrival at ss would then pass
-  both the clock's latest arrival before the round and its earliest plus
-  0.55 ns, which keeps the specification's 0.6 ns skew within a clock. In run
-  21 lane 1's CRC term registers, behind the CRC step gate, were clocked about
-  0.58 ns (ss, derated) before their launch registers; the step registers'
-  worst launch slack was 1.12 ns and their worst hold slack at ff 0.55 ns. In
-  run 22, with no such bound, lane 0's step gate branch became the latest in
-  clk_core and the skew at ss 0.672 ns;
+  endpoints, and launch with at least 0.5 ns of slack, gets a clock buffer
+  after it: the slowest of ``clkbuf_2``, ``clkbuf_4``, ``clkbuf_8`` and
+  ``clkbuf_16`` under which its registers' latest clock arrival at ss
+  (derated) stays within the clock's earliest sink arrival, SRAM clock pins
+  included, plus 0.40 ns; with none, no buffer. The specification's skew
+  within a clock is 0.6 ns, 0.63 ns with the late derate; 0.20 ns of it is
+  what the buffer's delay came out larger on the sign-off's parasitics than
+  the round estimates before its reroute (run 25: a ``clkbuf_2``, 0.16 ns;
+  trial U of run 26: a ``clkbuf_4``, 0.20 ns, at lane 0's carry[91] clock
+  pin), and 0.03 ns is margin.
+  In run 21 lane 1's CRC term registers, behind the CRC step gate, were
+  clocked about 0.58 ns (ss, derated) before their launch registers; the step
+  registers' worst launch slack was 1.12 ns and their worst hold slack at ff
+  0.55 ns. In run 22, with no bound, lane 0's step gate branch became the
+  latest in clk_core and the skew at ss 0.672 ns; in run 25, whose bound
+  counted the clock's latest arrival before the round, 0.666 ns;
 - antennas: a diode beside every gate of a net with at most 8 gates (only
   beside the violating pins on clock nets and larger nets) where one diode
   lifts the limit far enough (ratio under 2,400: the kit's side-area limit

@@ -910,24 +910,45 @@ proc repeat_slow_nets {} {
 # about 0.58 ns (ss, with derates) before the launch clock from the register tree; the step
 # registers' worst launch slack was 1.12 ns (lane 1) and 1.73 ns (lane 0), and their worst hold
 # slack at ff 0.55 and 0.35 ns. The hold round repairs any hold miss it brings.
-set skew_cell sky130_fd_sc_hd__clkbuf_2
+set skew_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set skew_launch_margin 0.5
-# A delayed branch stays within the skew limit of its clock (0.6 ns, the clock report's): its
-# latest register clock arrival at ss may reach the clock's latest arrival before the ECO, or
-# its earliest plus skew_budget, whichever is later; else the buffer comes out again. In run 22
-# the buffer after lane 0's CRC step gate made that branch the latest of clk_core and the skew
-# at ss 0.672 ns, against 0.593 in run 21, which had none.
-set skew_budget 0.55
+# A delayed branch stays within the skew limit of its clock (0.6 ns, the clock report's, which
+# counts every sink, SRAM clock pins too, without derates). Here arrivals are late at ss with the
+# SDC's derate (1.05). The branch's latest register clock arrival may reach the clock's earliest
+# sink arrival plus skew_budget; else the next, faster cell of skew_cells is tried, and the buffer
+# comes out if none fits. Run 25's layout: the earliest sink was lane 0's state memory clock pin
+# (5.015 ns here, 4.763 ns in the clock report), the latest register 5.623 ns here, and the
+# bound then allowed up to that latest arrival. A clkbuf_2 after lane 0's CRC step gate added
+# 0.218 ns here, while on the sign-off's parasitics the branch's capture clock at carry[91]
+# came 0.343 ns later (early derate) than on the final layout: its new output wire and slower
+# slew are not seen before the reroute. The skew at ss became 0.666 ns. With a bound of the
+# earliest sink plus 0.45 ns (trial U of run 26, on the same final layout) a clkbuf_4 went in at
+# 5.437 ns estimated, and the clock report read carry[91] at 5.368 ns without derates (5.636 ns
+# derated): 0.20 ns later than estimated, for a skew of 0.605 ns. The budget is the limit derated
+# (0.63 ns), less that 0.20 ns error and a margin of 0.03 ns: 0.40 ns. On run 26's ECO layout
+# the sinks of clk_core outside the delayed branch spanned 0.576 ns at ss without derates, so a
+# branch held to the budget ends near the clock's latest sink even with that error.
+set skew_budget 0.40
 proc clock_arrivals {clock} {
   set low 1e9
   set high -1e9
+  set low_pin ""
+  set high_pin ""
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
-      set low [expr {min($low, $arrival)}]
-      set high [expr {max($high, $arrival)}]
+      if {$arrival < $low} {
+        set low $arrival
+        set low_pin [get_full_name $pin]
+      }
+      if {$arrival > $high} {
+        set high $arrival
+        set high_pin [get_full_name $pin]
+      }
     }
   }
+  record [format "Skew: %s sinks' late arrivals at ss from %.3f ns (%s) to %.3f ns (%s)" \
+    $clock $low $low_pin $high $high_pin]
   return [list $low $high]
 }
 proc branch_arrival {registers} {
@@ -1017,7 +1038,7 @@ proc gated_registers {gate} {
   return $registers
 }
 proc delay_gated_branches {} {
-  global skew_cell skew_launch_margin skew_budget corner
+  global skew_cells skew_launch_margin skew_budget corner
   set block [ord::get_db_block]
   set gates {}
   foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
@@ -1044,7 +1065,7 @@ proc delay_gated_branches {} {
     }
     if {![dict exists $bounds $clocks]} {
       lassign [clock_arrivals $clocks] low high
-      dict set bounds $clocks [expr {max($high, $low + $skew_budget)}]
+      dict set bounds $clocks [expr {$low + $skew_budget}]
     }
     set bound [dict get $bounds $clocks]
     set launch 1e9
@@ -1063,19 +1084,27 @@ proc delay_gated_branches {} {
     incr delayed
     set before [branch_arrival $registers]
     lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects [get_pins $name/GCLK]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_skew_buffer_$delayed -net_name eco_skew_net_$delayed
-    set after [branch_arrival $registers]
-    set text [format "Skew: %s, %d registers, launch slack %.3f ns, latest clock arrival %.3f -> %.3f ns (bound %.3f)" \
-      $name [llength $registers] $launch $before $after $bound]
-    if {$after > $bound} {
+    set kept ""
+    foreach cell $skew_cells {
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $name/GCLK]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_skew_buffer_$delayed -net_name eco_skew_net_$delayed
+      set after [branch_arrival $registers]
+      set text [format "Skew: %s, %d registers, launch slack %.3f ns, latest clock arrival %.3f -> %.3f ns with a %s (bound %.3f)" \
+        $name [llength $registers] $launch $before $after [string map {sky130_fd_sc_hd__ ""} $cell] $bound]
+      if {$after <= $bound} {
+        set kept $cell
+        break
+      }
       take_out_buffer [[$gate findITerm GCLK] getNet] eco_skew_buffer_$delayed eco_skew_net_$delayed
+      record "$text: over the bound"
+    }
+    if {$kept eq ""} {
       incr delayed -1
-      record "$text: not delayed"
+      record "Skew: $name not delayed"
       continue
     }
-    record "$text: delayed by a [string map {sky130_fd_sc_hd__ ""} $skew_cell]"
+    record "$text: delayed"
   }
   return $delayed
 }
