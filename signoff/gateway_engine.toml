@@ -17,6 +17,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# drc also runs the kit's density rules (the layout has no fill). A probe on run 26's ECO layout
+# read the clear-area share of li1 and met1 to met5 at 0.74 to 0.82, against at least 0.40
+# (0.24 on met5)
+[decks]
+density = true
+
 # The kit's SRAM LEFs give their inputs no gate area, so the flow routes and repairs antennas
 # against run-time copies that add it (flow/backend.mk)
 [[macro]]
