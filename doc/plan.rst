@@ -569,12 +569,13 @@ reached 3.51 ns on placement estimates and 4.44 ns at global route, about
 over the 0.6 ns limit, and setup there was no better than with the header
 loop on one driver. It is not in the flow.
 
-As built (run 21: run 16's tree, extracted after the ECO, derates off), the
-clock report reads clk_core at 4.777 to 5.370 ns at ss (skew 0.593 ns), 2.624
-to 2.956 ns at tt and 1.699 to 1.940 ns at ff; the divided clocks lie within
-that span at each corner, pclk up to 0.05 ns past it at tt and ff, and the
-crossing pairs within 0.324 ns. The 3.5 ns budget is met at tt and ff and
-missed at ss by up to 1.87 ns (scan_clk in shift mode: 5.890 ns).
+As built (run 27: run 16's tree scripts, extracted after the ECO, derates
+off), the clock report reads clk_core at 4.764 to 5.341 ns at ss (skew
+0.577 ns), 2.613 to 2.980 ns at tt and 1.692 to 1.940 ns at ff. The divided
+clocks and pclk lie within that span at every corner (pclk up to 5.125 ns
+at ss), and the crossing pairs within 0.317 ns. The 3.5 ns budget is met at
+tt and ff and missed at ss by up to 2.37 ns (scan_clk in shift mode:
+5.870 ns).
 
 Routing
 -------
@@ -629,7 +630,8 @@ The setup round, in order:
   registers' worst launch slack was 1.12 ns and their worst hold slack at ff
   0.55 ns. In run 22, with no bound, lane 0's step gate branch became the
   latest in clk_core and the skew at ss 0.672 ns; in run 25, whose bound
-  counted the clock's latest arrival before the round, 0.666 ns;
+  counted the clock's latest arrival before the round, 0.666 ns. In run 27
+  the bound delayed no branch and the skew was 0.577 ns;
 - antennas: a diode beside every gate of a net with at most 8 gates (only
   beside the violating pins on clock nets and larger nets) where one diode
   lifts the limit far enough (ratio under 2,400: the kit's side-area limit

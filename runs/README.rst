@@ -275,6 +275,16 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 281 (global route, as run 22)
      - 0 markers after each ECO round, 0 antenna nets (sign-off)
      - 796,506 (as run 25)
+   * - 27
+     - run 26's final layout (c251395, from an empty build folder); ECO at
+       40c77ae, sign-off at 6e7cf18 (density rules added)
+     - sign-off and own checks
+     - +0.019 (sign-off and flow report)
+     - 0.000 (flow report)
+     - passes at every corner in both modes, worst +0.030 at ff (sign-off)
+     - 281 (global route, as run 22)
+     - 0 markers after each ECO round, 0 antenna nets; drc with the density rules passes (sign-off)
+     - 796,395 (after the ECO)
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -285,6 +295,6 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``,
 ``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``,
 ``24-release-run-earlier-guides.rst``, ``25-eco-slew-round.rst``,
-``26-run-from-empty-and-skew-trial.rst``.
-The layout picture, ``layout.png``, is run 25's ECO layout (run 26's is byte for byte the same), drawn by
+``26-run-from-empty-and-skew-trial.rst``, ``27-eco-skew-budget.rst``.
+The layout picture, ``layout.png``, is run 27's ECO layout, drawn by
 ``flow/picture.tcl`` (``build/eco/gateway_engine.png``, part of ``make eco``).

@@ -1,16 +1,16 @@
 name,figure,value
 gateway_engine,bench_burst_cycles,4178
 gateway_engine,bench_single_handle_cycles,1036
-gateway_engine,cell_area_um2,796506
+gateway_engine,cell_area_um2,796395
 gateway_engine,core_area_um2,5.78054e+06
 gateway_engine,die_area_um2,5.88938e+06
 gateway_engine,excepted_endpoints,200
 gateway_engine,exceptions,12
-gateway_engine,hold_slack_ns,0.031121
+gateway_engine,hold_slack_ns,0.029888
 gateway_engine,max_delays_ns,12
 gateway_engine,period_ns,12
-gateway_engine,power_mw,127.866
-gateway_engine,setup_slack_ns,0.015927
+gateway_engine,power_mw,127.859
+gateway_engine,setup_slack_ns,0.018925
 gateway_engine,synth_cells,47750
 gateway_engine,timed_endpoints,54014
-gateway_engine,wire_length_um,4.07117e+06
+gateway_engine,wire_length_um,4.07105e+06

@@ -9,64 +9,62 @@ timeouts go to the safety island as 16-bit events. The block is built in
 sky130hd on an 83.3 MHz core clock, with eight SRAM macros, from SystemVerilog
 RTL through the project's own Yosys and OpenROAD scripts.
 
-![routed layout, run 25 (the ECO layout: run 24's final layout, flow at d92be28 from an empty build folder, through the ECO of f1699db and ccbfd0e); run 26's, from an empty build folder, is byte for byte the same](runs/layout.png)
+![routed layout, run 27 (run 26's final layout, made from an empty build folder at c251395, through the ECO of 40c77ae)](runs/layout.png)
 
-Run 26 made the whole layout with one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from an empty build folder (started at c251395), and
-its sign-off printed `SIGNOFF PASS gateway_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Its final and ECO layouts are byte for
-byte run 25's, so run 25's figures stand: setup met at ss (+0.016 ns), hold
-at every corner in both modes, no slew, capacitance or antenna violation,
-and drc, lvs, routing, rtl, equiv, gatesim, IR and power among the passes.
-One caveat on "one command": the clone was moved to 1ff25ce while the ECO's
-setup round ran, so its hold and slew rounds read that commit's ECO script,
-whose only change (a useful-skew bound, taken back out by 9d9e323) is in the
-setup round (see run 26's record). The block is still **not finished**: the
-project's own clock report fails at ss, where clock insertion is 5.429 ns
-for clk_core against 3.5 (after four attempts at the tree) and skew within
-clk_core 0.666 ns against 0.6 (0.605 ns in trial U, not signed off); tt, ff
-and every crossing pair pass, and scan shift and four-state pass.
+Run 27 is the current layout: run 26's final layout, which one `make
+signoff` made from an empty build folder at c251395, through the ECO of
+40c77ae, whose useful skew stays within the clock's earliest sink plus
+0.40 ns. Its sign-off, with 6e7cf18's configuration (drc now runs the kit's
+density rules too), printed `SIGNOFF PASS gateway_engine: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`: setup +0.019 ns at ss,
+hold +0.030 ns at ff, no slew, capacitance or antenna violation, and drc,
+lvs, routing, rtl, equiv, gatesim, IR and power among the passes. Scan shift
+and four-state pass, and the clock report's skew now passes (0.577 ns within
+clk_core at ss, against 0.666 ns in run 26). The block is still **not
+finished**: clock insertion at ss is 5.341 ns for clk_core and 5.870 ns for
+scan_clk against 3.5, after four attempts at the tree, so the clock report
+fails and the design is not signed off. tt, ff and every crossing pair pass.
 
 Release 1.0 (run 21, tagged `v1.0`) is unchanged; see Status and Release 1.0.
 
 ## Targets and results
 
 Figures from the run and commit named in each row; runs are recorded in
-`runs/`. "Run 25 sign-off" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-at ccbfd0e on run 25's ECO layout: run 24's final layout (d92be28, from an
-empty build folder, byte for byte as runs 22 and 23) through the ECO's setup
-round at f1699db and its hold and slew rounds at ccbfd0e, with two stamps
-rewritten by hand (see its record). Run 26 made the same layout, byte for byte, with one `make signoff` from an empty build folder, and its sign-off's figures (`runs/signoff.csv`) are run 25's. "Run 25 own checks" are the project's
-checks on the same layout, run by hand beside that sign-off and again by
-`make signoff` after it, with the same results. "Run 21
-sign-off" and "run 21 own checks" are the same on release 1.0's layout (run
-16's final layout through the ECO of 37d37c6).
+`runs/`. "Run 27 sign-off" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+in a clean clone whose build folder held run 26's stages up to the final
+layout (made there from an empty build folder at c251395, with the same
+files); it redid the ECO at 40c77ae and signed off with 6e7cf18's
+configuration. "Run 27 own checks" are the project's checks on that layout,
+run by hand beside the sign-off and again by `make signoff` after it, with the
+same results. "Run 21 sign-off" and "run 21 own checks" are the same on
+release 1.0's layout (run 16's final layout through the ECO of 37d37c6).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| bench, every run passes | 17 of 17 items | passes | run 25 sign-off |
-| 4,096-PDU burst | at most 4,200 core cycles | 4,178 | run 25 sign-off (bench `workload`) |
+| bench, every run passes | 17 of 17 items | passes | run 27 sign-off |
+| 4,096-PDU burst | at most 4,200 core cycles | 4,178 | run 27 sign-off (bench `workload`) |
 | verdict latency, no contention | at most 16 core cycles | 15 | bench `latency`, 6c69de4 |
-| mutants caught | 85% of all, 70% of control | passes: 96.7% of all, 90% of control (survivors 18, 99, 108, see the review table) | run 25 sign-off |
-| coverage of lines and branches | 90% | passes: 99.6% and 99.6% | run 25 sign-off |
-| bench on synthesized and final netlists | passes | passes (24 of 24) | run 25 sign-off |
-| final netlist equal to synthesized | proved | passes | run 25 sign-off |
-| final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles, and only with `scan_en` and `test_mode` at 0 | run 25 sign-off |
-| crossings | every crossing listed with its structure | passes (8 of 8) | run 25 sign-off |
-| scan | 8 chains of nearly equal length | 12,898 flops in chains of 1,611 to 1,613, traced on the ECO layout; scan shift passes | run 25 own checks |
-| insertion delay, dividers included | at most 3.5 ns | **5.429 ns** at ss (clk_core), 5.023 (clk_half), 4.944 (clk_qtr), 5.124 (pclk), 5.960 (scan_clk, shift mode); tt and ff pass (tt: clk_core 3.012, scan_clk 3.288 ns); run 21: 5.370 (clk_core) | run 25 own checks (clock report, extracted parasitics) |
-| skew within each domain and at crossing pairs | at most 0.6 ns | **0.666 ns** within clk_core at ss (4.763 to 5.429 ns; run 21: 0.593, run 22: 0.672), 0.400 at tt, 0.266 at ff; the other clocks within 0.074 ns; every crossing pair within -0.316 to +0.243 ns at every corner | run 25 own checks (clock report) |
-| clock slew at register pins, tt | 150 ps (sign-off) | passes, worst 146.0 ps (run 21: 186.44 ps on 8 pins) | run 25 sign-off |
-| routing | no open, short or rule break | passes (0 router markers) | run 25 sign-off |
-| DRC | no violation | passes (the SRAMs as black boxes; density not checked) | run 25 sign-off |
-| LVS | every pin on its net | passes (the SRAMs as black boxes) | run 25 sign-off |
-| static IR drop per rail | at most 3% | passes: 0.051% worst, with ideal supplies on the met5 straps | run 25 sign-off |
-| power, workload at tt | | 127.9 mW, of it 67.5 mW in the SRAMs (an estimate) and 22.8 mW in the clock network | run 25 sign-off |
-| cells | about 37,000 (bar 74,000) | 47,750 synthesized; 72,246 in run 25's ECO layout (796,506 um2), taps, fill and decap aside | run 25 sign-off |
-| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 25 sign-off |
-| setup, clk_core, ss 1.60 V 100 C | 0 | passes: 0.016 ns worst at ss (the container parser's `header_at` loop); tt 2.463, ff 2.975 ns; run 21 (release 1.0): -0.062 ns on 11 endpoints | run 25 sign-off |
-| hold, functional and shift modes | 0 | passes at ss, tt and ff, worst 0.031 ns at ff | run 25 sign-off |
-| slew and capacitance | Liberty and SDC limits | passes at every corner in both modes (run 21: 26 slew pins at ss; run 25's trial T before the slew round: 8 slew pins and 1 capacitance pin at ss) | run 25 sign-off |
-| antennas | no violation | passes (run 21: 23 nets) | run 25 sign-off |
+| mutants caught | 85% of all, 70% of control | passes: 96.7% of all, 90% of control (survivors 18, 99, 108, see the review table) | run 27 sign-off |
+| coverage of lines and branches | 90% | passes: 99.6% and 99.6% | run 27 sign-off |
+| bench on synthesized and final netlists | passes | passes (24 of 24) | run 27 sign-off |
+| final netlist equal to synthesized | proved | passes | run 27 sign-off |
+| final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles, and only with `scan_en` and `test_mode` at 0 | run 27 sign-off |
+| crossings | every crossing listed with its structure | passes (8 of 8) | run 27 sign-off |
+| scan | 8 chains of nearly equal length | 12,898 flops in chains of 1,611 to 1,613, traced on the ECO layout; scan shift passes | run 27 own checks |
+| insertion delay, dividers included | at most 3.5 ns | **5.341 ns** at ss (clk_core), 5.025 (clk_half), 4.944 (clk_qtr), 5.125 (pclk), 5.870 (scan_clk, shift mode); tt and ff pass (tt: clk_core 2.980, scan_clk 3.254 ns); run 21: 5.370 (clk_core) | run 27 own checks (clock report, extracted parasitics) |
+| skew within each domain and at crossing pairs | at most 0.6 ns | passes: 0.577 ns within clk_core at ss (4.764 to 5.341 ns; run 26: 0.666), 0.367 at tt, 0.249 at ff; the other clocks within 0.074 ns; every crossing pair within -0.317 to +0.244 ns at every corner | run 27 own checks (clock report) |
+| clock slew at register pins, tt | 150 ps (sign-off) | passes, worst 146.0 ps (run 21: 186.44 ps on 8 pins) | run 27 sign-off |
+| routing | no open, short or rule break | passes (0 router markers) | run 27 sign-off |
+| DRC | no violation | passes, with the kit's density rules (the SRAMs as black boxes; the density deck bounds each metal from above over the whole die, with no windows) | run 27 sign-off |
+| LVS | every pin on its net | passes (the SRAMs as black boxes) | run 27 sign-off |
+| static IR drop per rail | at most 3% | passes: 0.051% worst, with ideal supplies on the met5 straps | run 27 sign-off |
+| power, workload at tt | | 127.9 mW, of it 67.5 mW in the SRAMs (an estimate) and 22.8 mW in the clock network | run 27 sign-off |
+| cells | about 37,000 (bar 74,000) | 47,750 synthesized; 72,229 in run 27's ECO layout (796,395 um2), taps, fill and decap aside | run 27 sign-off |
+| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 27 sign-off |
+| setup, clk_core, ss 1.60 V 100 C | 0 | passes: 0.019 ns worst at ss (the container parser's `header_at` loop); tt 2.466, ff 2.977 ns; run 21 (release 1.0): -0.062 ns on 11 endpoints | run 27 sign-off |
+| hold, functional and shift modes | 0 | passes at ss, tt and ff, worst 0.030 ns at ff | run 27 sign-off |
+| slew and capacitance | Liberty and SDC limits | passes at every corner in both modes (run 21: 26 slew pins at ss) | run 27 sign-off |
+| antennas | no violation | passes (run 21: 23 nets) | run 27 sign-off |
 | signals on met1 to met4, power on met4 and met5 | | set in the flow, held by the floorplan check | CI |
 
 ## Status
@@ -87,59 +85,44 @@ views with their read-backs (`make views`). CI runs the function checks with
 coverage, the flow to global placement, the early sign-off and the floorplan
 check in about 15 minutes.
 
-Open. The sign-off has no miss left in run 25; the own clock report's misses
-stand in `signoff/pending` (row `clock_report`) with their latest figures, and
+Open. The sign-off has no miss left in run 27; the own clock report's miss
+stands in `signoff/pending` (row `clock_report`) with its latest figures, and
 here.
 
-- Run 25 (the ECO on run 24's final layout; see its record): `SIGNOFF PASS` at ccbfd0e (setup +0.016 ns at ss,
-  hold +0.031 ns at ff, no slew, capacitance or antenna pin); the own clock
-  report fails at ss (below), scan shift and four-state pass.
-  Two faults in the ECO were found and fixed on the way. Its hold round
-  aborted when the router's pin access found no access point on an antenna
-  diode that the repair had set down at a pin's centre, half a row off the
-  grid (DRT-0073); since f1699db new diodes and antenna buffers go onto a
-  row's site first. And the hold round, which sees only ff, left delay cells
-  (`dlygate4sd3_1`) driving 200 to 350 um of wire to lane 1's routing
-  memory: a trial sign-off on a copy (trial T) read 8 slew pins at ss (worst
-  2.088 ns against 1.0) and 1 capacitance pin, with setup (+0.016 ns) and
-  every other check passing. Since ccbfd0e a slew round at ss ends the ECO
-  (sizing, else a repeater); in run 25 it put in 4 repeaters and sized 2
-  cells for 12 slew pins and 1 capacitance pin, and rerouted to 0 markers.
-  Run 25's layout was not one `make signoff` from an empty build folder
-  (its final layout is run 24's, its setup round ran at f1699db and its hold
-  and slew rounds at ccbfd0e, with two stamps rewritten by hand). Run 26 is
-  one `make signoff` from an empty build folder in a clean clone, started at
-  c251395, and gave both layouts byte for byte; its hold and slew rounds read
-  1ff25ce's ECO script, since the clone was moved there while the setup round
-  ran (that commit changes only the setup round's useful skew, and 9d9e323
-  takes it back out). A run whose every stage read one commit has not been
-  made.
-- Clock insertion misses 3.5 ns at ss: 5.429 ns for clk_core and 5.960 ns
-  for scan_clk in run 25's clock report (run 21: 5.370 and 5.890; run 09:
-  7.78); tt and ff pass. The builder's tree for the clock gates and SRAMs
-  about doubles its load at global route, and the balancing brings every
-  branch up to the gated ones. Our own tree, the fourth attempt, took about
-  1 ns off on placement estimates and at global route (3.51 and 4.44 ns) but
-  its skew at global route (0.827 ns) broke the 0.6 ns limit, so it is not
-  in the flow (run 14's record).
-- Skew within clk_core at ss: 0.666 ns in run 25's and run 26's clock report
-  against 0.6 (run 21: 0.593, run 22: 0.672), from lane 0's state memory
-  clock pin (4.763 ns) to lane 0's CRC term registers behind the CRC step
-  gate that the ECO's useful skew delays (5.429 ns). The ECO's bound lets a
-  branch reach the clock's latest arrival before the round (5.623 ns
-  derated), though the sinks already span 0.592 ns without derates; and the
-  buffer's delay came out 0.343 ns on the sign-off's parasitics against
-  0.218 ns estimated (run 26's record). Trial U (1ff25ce, not signed off,
-  taken back out) bounded the branch by the earliest sink plus 0.45 ns and
-  read 0.605 ns. tt (0.400) and ff (0.266) pass, and so does every crossing
-  pair (within -0.316 to +0.243 ns).
-- The ECO takes about 2 hours on this machine (run 25: setup
-  round 71 minutes, hold round 38, slew round 11), the sign-off about an
-  hour at 8 jobs (drc ends last, at about 62 minutes), and a run from an
-  empty build folder about 2 hours 31 minutes to the final layout (run 24; run 26, with a trial beside it, took about 3 hours 13 minutes);
-  about 5 hours 30 minutes in all, more than a session leaves after setting
-  up. The same stages took about 2 hours 10 minutes to the final layout and
-  45 minutes of sign-off on the earlier machine (run 22).
+- Run 27 (see its record): `SIGNOFF PASS` with 6e7cf18's configuration
+  (setup +0.019 ns at ss, hold +0.030 ns at ff, no slew, capacitance or
+  antenna pin, drc with the density rules); scan shift and four-state pass,
+  and the clock report fails on insertion at ss alone. Its layout is not one
+  `make signoff` from an empty build folder: the stages up to the final
+  layout are run 26's, made from an empty folder at c251395 with the same
+  files, and make redid the ECO (at 40c77ae) and the sign-off in a copy of
+  that build folder. A whole run takes about 6 to 6.5 hours here, longer than a
+  session leaves for it.
+- Clock insertion misses 3.5 ns at ss: 5.341 ns for clk_core and 5.870 ns
+  for scan_clk in run 27's clock report (run 21: 5.370 and 5.890; run 09:
+  7.78); tt and ff pass. The port buffer, the clock mux and the root take
+  1.48 ns at ss, against the plan's 0.6, and a gated register sits nine
+  stages further down (two register-tree levels, a leaf, balancing buffers,
+  its clock gate and two levels of the gate's tree). The builder's tree for
+  the clock gates and SRAMs about doubles its load at global route, and the
+  balancing brings every branch up to the gated ones. Our own tree, the
+  fourth attempt, took about 1 ns off on placement estimates and at global
+  route (3.51 and 4.44 ns) but its skew at global route (0.827 ns) broke the
+  0.6 ns limit, so it is not in the flow (run 14's record).
+- Skew within clk_core at ss passes since run 27 (0.577 ns). The ECO's
+  useful skew delays a gated branch only while its registers' latest clock
+  arrival stays within the clock's earliest sink, SRAM clock pins included,
+  plus 0.40 ns; in run 26 a looser bound let lane 0's CRC step branch become
+  the latest sink, and the skew was 0.666 ns. On run 26's final layout the
+  new bound delays no branch, and sizing meets setup without it.
+- The ECO takes about 2 hours 15 minutes on this machine (run 27: setup
+  round 86 minutes, hold round 35, slew round 14), the sign-off about 67
+  minutes at 8 jobs (drc ends last), and a run from an empty build folder
+  about 2 hours 31 minutes to the final layout (run 24; run 26, with a trial
+  beside it, took about 3 hours 13 minutes). With the own checks that is
+  about 6 to 6.5 hours in all. The same stages took about 2 hours 10 minutes
+  to the final layout and 45 minutes of sign-off on the earlier machine (run
+  22).
 - Earlier runs: run 22 (453d1f8) lost 0.8 ns of setup and put 190 pins over
   the slew limit when its ECO's reroute sent about 30 nets round the crowded
   band; since d92be28 a rerouted net that leaves its pins' box takes back its
@@ -147,10 +130,11 @@ here.
   box holds an SRAM keeps the global route's (run 24). The ECO's route goes
   on in a new session after a stop on a pin without access (DRT-1231);
   each attempt runs 20 iterations and hands the nets at its markers to a
-  new session. Every round of run 25 reached 0 markers.
-- DRC passes in the sign-off, which does not check density.
+  new session. Every round of runs 25 and 27 reached 0 markers.
+- drc runs the kit's density deck since run 27, which bounds each metal's
+  density from above over the whole die, with no minimum and no windows.
 - The design is larger than planned: 47,750 synthesized cells against about
-  37,000, 72,246 in run 25's layout (taps, fill and decap aside). Timing-driven
+  37,000, 72,229 in run 27's layout (taps, fill and decap aside). Timing-driven
   global placement keeps 8,998 buffers, the largest share of the growth
   after the antenna diodes (9,581); see run 25's cell table.
 - Three mutants survive (18, 99 and 108). The review table gives the reason
@@ -173,8 +157,12 @@ here.
   placement step of `flow/place.tcl`; merging them changes a placement input
   and redoes every stage of an existing build folder, so it waits for the
   next change to placement.
-- Run 25's own checks ran by hand beside its sign-off, with their own output
+- Run 27's own checks ran by hand beside its sign-off, with their own output
   folders, and again in `make signoff` after it, with the same results.
+- The ECO's antenna pass leaves the incremental global route's congestion
+  report in the project folder under a name of one control character (seen
+  in runs 26 and 27), since that call names no report file. It is not
+  committed; the next change to the ECO script should name the report.
 
 ## Release 1.0
 
@@ -202,7 +190,7 @@ layout, not the release's. Runs 15 and 17, the earlier release runs from
 clean clones, ended with their sessions before their sign-off. So release
 1.0 rests on run 16's stages and run 21's ECO, not on a single run from an
 empty build folder.
-`runs/signoff.csv` holds run 25's sign-off figures (renewed by its
+`runs/signoff.csv` holds run 27's sign-off figures (renewed by its
 `--record`); run 21's stand in its record.
 
 ## RTL freeze and outline
