@@ -398,7 +398,9 @@ proc antenna_pass {violations} {
   set saved [old_guides $touched]
   unroute $touched
   record "Antenna pass: [dict size $touched] nets rerouted"
-  global_route -end_incremental -allow_congestion -congestion_iterations 0
+  global target_dir
+  global_route -end_incremental -allow_congestion -congestion_iterations 0 \
+    -congestion_report_file $target_dir/congestion_antenna.rpt
   record "Antenna pass, detours: [direct_guides $touched $saved]"
 }
 
