@@ -81,9 +81,9 @@ reason = "request, acknowledge and core-busy of the four-phase register handshak
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.request_write_reg", "u_apb_bridge.request_address[*]_reg", "u_apb_bridge.request_wdata[*]_reg"]
-reason = "held stable from before the request rises until the acknowledge is seen; the core captures them on the synchronized request"
+reason = "held stable from before the request rises until the acknowledge is seen; when apb_presetn drops the request they hold for two more pclk edges, past the last core edge that can still see the request high; the core captures them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.response_rdata[*]_reg", "u_apb_regs.response_error_reg"]
-reason = "held stable while the acknowledge is high; the bridge takes them on the synchronized acknowledge"
+reason = "set when an access executes, before its acknowledge rises, and held until the next access executes, through a core reset too, since neither has a reset; the bridge takes them on the synchronized acknowledge"
