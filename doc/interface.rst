@@ -151,13 +151,21 @@ raised and ``CONTAINERS_MALFORMED`` counts one.
      - a word other than the last lacks a byte enable, or the last word's enables
        are not a nonzero prefix
 
+A word with wrong byte enables is faulty from its first byte, and the reason is
+that of the first fault in byte order. A PDU that ends in such a word before its
+first missing byte is therefore dropped too.
+
 After ``rst_n`` is released, the engine discards every word up to and including
 the first one with ``ingress_last``, since the cluster may be in the middle of a
 container. ``WORDS_DISCARDED`` counts them.
 
-Throughput is one PDU per ``clk_core`` cycle. A PDU takes one cycle of parsing
-for each 16 bytes of payload or part of it (at least one), so PDUs of up to 12
-payload bytes, one per word, flow at full rate.
+Ingress takes one word per ``clk_core`` cycle while the lanes keep up. A PDU
+takes one cycle of parsing for each 16 bytes of payload or part of it (at least
+one), so PDUs of up to 12 payload bytes, one per word, flow at one PDU per cycle,
+which the two lanes share. A lane reserves its eight record rows per beat and
+frees them a cycle after a PDU's last beat, so it holds at most two PDUs of three
+or four beats. A lane that gets every PDU then takes about 4 cycles per
+three-beat PDU and 4.5 per four-beat PDU.
 
 Lanes and keys
 --------------
@@ -302,16 +310,18 @@ this order. The first that fails gives the event kind, and the PDU then fails.
 
 #. The configuration word is not valid: ``UNCONFIGURED``.
 #. The key tag differs from the header's channel and identifier: ``MASQUERADE``.
-#. The profile's length is not 0 and differs from the header's, or the CRC field
-   or (with the counter check on) the counter byte lies beyond the payload:
-   ``LENGTH``.
+#. The profile's length is not 0 and differs from the header's, or any byte of
+   the CRC field (with a CRC kind other than none) or the counter byte (with the
+   counter check on) lies beyond the payload: ``LENGTH``.
 #. The CRC kind is not none and the computed CRC differs from the received one:
    ``CRC``.
 #. The counter check is on and the counter value c exceeds the counter maximum
    m: ``SEQUENCE``, in every state.
 #. The counter check is on, the state is valid and not timed out, and the alive
    step s is 0 (``REPEAT``) or above the maximum step (``SEQUENCE``). With a the
-   stored alive counter, s = c - a when c >= a, else c + m + 1 - a.
+   stored alive counter, s = c - a when c >= a, else c + m + 1 - a, taken as a
+   signed number. A stored counter above m (left by software or by a profile
+   change) can make s negative, and the PDU then passes.
 
 With the counter check on and the state not valid or timed out, any counter value
 up to the maximum is accepted, and it starts the sequence.
@@ -333,7 +343,8 @@ State updates, made in check order:
 
 Examples, with counter maximum 14 and maximum step 2: counters 13, 14, 0 pass
 (steps 1 and 1); 13, 0 passes (step 2, across the wrap); 13, 1 fails with
-``SEQUENCE`` (step 3) and 2 then passes; 5, 5 fails with ``REPEAT``.
+``SEQUENCE`` (step 3) and 2 then passes; 5, 5 fails with ``REPEAT``. With
+maximum step 3, counter 3 after a stored 200 passes.
 
 Timeouts
 ~~~~~~~~
@@ -398,10 +409,11 @@ Events
    * - 8
      - ``MALFORMED``
 
-Events of one lane leave in check order. Events of different lanes and of the
-parser may interleave in any order. Events are never lost: with the event queue
-full, both lanes stop taking PDUs and ``ingress_ready`` falls, so a safety island
-that holds ``event_ready`` low stops the gateway.
+Events of one lane leave in check order, and the parser's ``MALFORMED`` events
+in container order. Events of different lanes and of the parser may interleave in
+any order. Events are never lost: with the event queue full, both lanes stop
+taking PDUs and ``ingress_ready`` falls, so a safety island that holds
+``event_ready`` low stops the gateway.
 
 Without contention, the event of a failing PDU is valid at the event port within
 16 ``clk_core`` cycles of the edge that took the PDU's last ingress word.
@@ -434,9 +446,18 @@ records, at the first of:
 
 * an APB flush, if it holds a record,
 * the next record would not fit,
-* the Ethernet port is idle, or has at most four words of its current frame left
-  to read, and the buffer holds at least ``FORWARD_THRESHOLD`` words,
+* the Ethernet port is idle, or has at most four to six words of its current
+  frame not yet sent, and the buffer holds at least ``FORWARD_THRESHOLD`` words,
 * ``FRAME_TIMEOUT`` core cycles have passed since its first record was written.
+
+A flush that finds no record in the filling buffer is dropped, also while both
+buffers are closed. A partly filled last word counts toward
+``FORWARD_THRESHOLD``. The port reads one to three words ahead of the one it
+sends, which sets the bound of four to six words; with ``eth_ready`` high the
+buffer closes when six are left to send. A buffer keeps the ``FRAME_TIMEOUT``
+that was in force when its first record was written, and a later write applies
+from the next buffer, so a timer turned on while a buffer holds records does not
+close that buffer.
 
 A closed buffer is sent as one frame: its words in order, ``eth_byte_en`` all set
 but on the last word, which has 0b0011 if the frame ends in the middle of the
@@ -476,7 +497,7 @@ an address not listed completes with ``apb_pslverr``. An access takes several
      - ``CONTROL``
      - WO
      - 0
-     - bit 0: write 1 to flush the filling buffer
+     - bit 0: write 1 to flush the filling buffer; reads 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -561,7 +582,8 @@ an address not listed completes with ``apb_pslverr``. An access takes several
      - bits 6:0 length, 15:8 data ID high
 
 Counters are 32 bits and wrap. A write to ``MEMORY_ACCESS`` with a memory value
-of 3 completes with ``apb_pslverr`` and starts nothing.
+of 3 completes with ``apb_pslverr``, starts nothing and leaves the register
+unchanged.
 
 A profile may be written while PDUs of that profile are in flight. Each PDU is
 then checked wholly against the old profile or wholly against the new one,
@@ -597,9 +619,12 @@ Resets and divider phase
      - 4 ``clk_core`` cycles
      - Resets the ``clk_core``, ``clk_half`` and ``clk_qtr`` domains and every
        register. ``ingress_ready``, ``eth_valid`` and ``event_valid`` are low
-       while it is low. APB accesses complete with ``apb_pslverr``. After
-       release each lane clears its three memories (about 520 cycles) with
-       ``ingress_ready`` low, and the dividers wait for ``div_sync``.
+       while it is low. APB accesses complete with ``apb_pslverr``, and so may
+       an access that starts up to 4 ``clk_core`` plus 3 ``pclk`` cycles (108
+       ns) after the release, which then has no effect. After release each lane
+       clears its three memories (about 520 cycles) with ``ingress_ready`` low,
+       and ``ingress_ready`` rises when the clear ends, whether or not
+       ``div_sync`` has come. The dividers wait for ``div_sync``.
    * - ``apb_presetn``
      - 4 ``pclk`` cycles
      - Resets the APB port alone, with ``apb_pready`` low. Registers and
@@ -609,9 +634,11 @@ Resets and divider phase
 Both assert at once, without a clock. While ``rst_n`` is low the dividers run
 free in any phase, so the divided domains take their reset. After the release
 they stop. A ``div_sync`` pulse must follow every release of ``rst_n``, sampled no
-earlier than the sixth ``clk_core`` edge after the release (an earlier pulse is
-ignored). Until it comes, ``clk_half`` and ``clk_qtr`` stay stopped and their
-domains stay in reset, so the Ethernet and event ports stay idle.
+earlier than the eighth ``clk_core`` edge after the release at the pin, and an
+earlier pulse may be ignored. The count allows for the 12 ns from the pin to the
+reset synchronizers and for their uncertainty of one edge. Until it comes,
+``clk_half`` and ``clk_qtr`` stay stopped and their domains stay in reset, so the
+Ethernet and event ports stay idle.
 
 A ``div_sync`` pulse sampled by the rising ``clk_core`` edge k sets the
 dividers so that from then on ``clk_half`` rises on edges k+1+2i and ``clk_qtr``

@@ -197,14 +197,19 @@ is the peak rate and the lanes share it. The Ethernet port carries 4 bytes per
 clk_half cycle, which is 2 bytes per core cycle. The sustained workload forwards
 one 8-byte record (a 2-byte header and a 6-byte field) for one PDU in four, which
 is 2 bytes per PDU on average, headers included, so the port runs at exactly its
-capacity. A 4,096-PDU burst then takes 4,096 cycles of ingress, about 30 cycles
+capacity. The burst is counted from the edge that takes the first ingress word
+to the edge that sends the last Ethernet word, with ``FRAME_TIMEOUT`` 64,
+``FORWARD_THRESHOLD`` 16 and ``eth_ready`` high throughout. At the reset value of
+``FRAME_TIMEOUT`` (1,024) the last frame can be held up to about 1,000 cycles
+longer. A 4,096-PDU burst then takes 4,096 cycles of ingress, about 30 cycles
 until the first frame closes (16 words), and the pipeline latency: about 4,150
-cycles against the bound of 4,200 (the workload run measures 4,178). Frames must therefore follow each other with
-no idle cycle, which is why the Ethernet port reads the next buffer's first word
-while it sends the current one.
+cycles against the bound of 4,200 (the workload run measures 4,178). Frames must
+therefore follow each other with no idle cycle, which is why the Ethernet port
+reads the next buffer's first word while it sends the current one.
 
 The payload queue frees an entry once its last beat is read, so a lane that gets
-every PDU (a run of one handle) still takes one PDU per cycle at a depth of 4.
+every PDU (a run of one handle) still takes one 12-byte PDU per cycle at a depth
+of 4.
 
 Forwarding
 ----------
@@ -714,4 +719,6 @@ Size
      - 36,700
 
 ``QUEUE_DEPTH`` is set after the first synthesis to come nearest 37,000 placed
-cells. Throughput does not depend on it between 4 and 16.
+cells. Between 4 and 16 it does not change the rate of PDUs of up to 32 bytes,
+and it changes that of a lane that gets every PDU of three or four beats only
+slightly.

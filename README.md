@@ -42,7 +42,7 @@ release 1.0's layout (run 16's final layout through the ECO of 37d37c6).
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | bench, every run passes | 17 of 17 items | passes | run 27 sign-off |
-| 4,096-PDU burst | at most 4,200 core cycles | 4,178 | run 27 sign-off (bench `workload`) |
+| 4,096-PDU burst, from the edge taking the first ingress word to the edge sending the last Ethernet word (FRAME_TIMEOUT 64, FORWARD_THRESHOLD 16, eth_ready high) | at most 4,200 core cycles | 4,178 | run 27 sign-off (bench `workload`) |
 | verdict latency, no contention | at most 16 core cycles | 15 | bench `latency`, 6c69de4 |
 | mutants caught | 85% of all, 70% of control | passes: 96.7% of all, 90% of control (survivors 18, 99, 108, see the review table) | run 27 sign-off |
 | coverage of lines and branches | 90% | passes: 99.6% and 99.6% | run 27 sign-off |
