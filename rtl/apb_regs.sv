@@ -335,17 +335,8 @@ module apb_regs
     .gated_clock (response_clock)
   );
 
-  // Neither has a reset: both hold from the access that set them until the next one executes, a core
-  // reset included, since the bridge may still take them on its synchronized acknowledge after the
-  // core has gone into reset.
   always_ff @(posedge response_clock) begin
     response_rdata <= read_data;
-  end
-
-  always_ff @(posedge clock) begin
-    if (execute) begin
-      response_error <= !mapped || memory_refused;
-    end
   end
 
   // Access sequence
@@ -360,6 +351,7 @@ module apb_regs
       state          <= SETTLE;
       acknowledge    <= 1'b0;
       core_busy      <= 1'b0;
+      response_error <= 1'b0;
       memory_request <= 2'b00;
     end else begin
       case (state)
@@ -377,6 +369,7 @@ module apb_regs
         end
 
         EXECUTE: begin
+          response_error <= !mapped || memory_refused;
           if (memory_start) begin
             state <= MEMORY;
           end

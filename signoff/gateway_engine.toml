@@ -86,4 +86,4 @@ reason = "held stable from before the request rises until the acknowledge is see
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.response_rdata[*]_reg", "u_apb_regs.response_error_reg"]
-reason = "set when an access executes, before its acknowledge rises, and held until the next access executes, through a core reset too, since neither has a reset; the bridge takes them on the synchronized acknowledge"
+reason = "held stable while the acknowledge is high; the bridge takes them on the synchronized acknowledge"

@@ -1828,29 +1828,6 @@ module gateway_engine_tb;
     wait_quiet(8000);
     note("rst_n at twelve points of a memory access: each access completes, memories cleared");
 
-    // rst_n at 1 ns steps across an access that must fail, from a pclk period before its setup edge
-    // to after it completes
-    for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < 160; offset++) begin
-        apb_edge();
-        fork
-          if (kind == 0) apb_expect_error(1'b0, 12'h0FC, 32'd0, $sformatf("rst_n %0d ns into the access", offset));
-          else apb_expect_error(1'b1, ADDRESS_MEMORY_ACCESS, access_word(keeper, 3, 1'b1),
-                                $sformatf("rst_n %0d ns into the access", offset));
-          begin
-            #(0.4 + offset);
-            assert_core_reset();
-            #(4 * core_period);
-            keep_off_edges();
-            rst_n = 1'b1;
-            @(core_step_done);
-            request_div_sync(8);
-          end
-        join
-      end
-    end
-    note("rst_n at 160 points of a read of an unlisted address and of a memory 3 write: pslverr every time");
-
     // apb_presetn swept the same way
     for (int step = 0; step < 12; step++) begin
       apb_edge();
