@@ -283,12 +283,18 @@ $(VIEWS)/crossing_skew.rpt: $(ECO_DB) $(foreach corner,$(CORNERS),$(FLOW_BUILD)/
 	test -s $(VIEWS)/clock/crossing_skew.rpt
 	cp $(VIEWS)/clock/crossing_skew.rpt $@
 
-# Sign-off of the ECO layout, then the project's own checks. Every check runs, and the target
-# fails if any of them failed.
-signoff: eco final
+# Sign-off of the frozen design's ECO layout and, beside it, of the response_error ECO's layout
+# (eco/eco.mk), which alone renews runs/signoff.csv; then the project's own checks on both.
+# Every check runs, and the target fails if any of them failed.
+signoff: eco final fix
 	@status=0; \
-	$(SIGNOFF) run signoff/gateway_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/gateway_engine.toml -j $(SIGNOFF_JOBS) > $(FLOW_BUILD)/signoff_frozen.log 2>&1 & \
+	frozen=$$!; \
+	$(SIGNOFF) run signoff/gateway_engine_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$frozen || status=1; \
+	tail -n 1 $(FLOW_BUILD)/signoff_frozen.log; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) fix-checks || status=1; \
 	exit $$status
 
 backend-clean:

@@ -25,6 +25,8 @@ step() {
 mkdir -p build/ci
 
 step function signoff run signoff/gateway_engine.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci
+step eco-function bash -c "make build/fix/src/design.json && signoff run signoff/gateway_engine_fix.toml \
+  --only lock,design,bench,coverage -j $THREADS --out build/signoff-ci-fix"
 step flow make ci-flow THREADS="$THREADS"
 step early signoff run signoff/gateway_engine.toml --early build/place/gateway_engine_global.odb -j "$THREADS" --out build/signoff-early
 step floorplan make check-floorplan
