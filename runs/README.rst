@@ -285,6 +285,17 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 281 (global route, as run 22)
      - 0 markers after each ECO round, 0 antenna nets; drc with the density rules passes (sign-off)
      - 796,395 (after the ECO)
+   * - 28
+     - c437f61 (response_error without reset in ``rtl/``), from an empty
+       build folder, 12 threads; ba32f66 beside it to the global route
+     - global route; its repair stopped (GRT-0232)
+     - -1.205 after the repair at global route (ss, global-route
+       parasitics); ba32f66: -0.284
+     - -243.9 (same); ba32f66: -6.6
+     -
+     - 504; ba32f66: 281
+     -
+     - 766,204 at global route, before its repair
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -295,6 +306,7 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``19-eco-on-run-16.rst``, ``21-signoff-of-run-16-layout.rst``,
 ``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``,
 ``24-release-run-earlier-guides.rst``, ``25-eco-slew-round.rst``,
-``26-run-from-empty-and-skew-trial.rst``, ``27-eco-skew-budget.rst``.
+``26-run-from-empty-and-skew-trial.rst``, ``27-eco-skew-budget.rst``,
+``28-new-run-from-changed-rtl.rst``.
 The layout picture, ``layout.png``, is run 27's ECO layout, drawn by
 ``flow/picture.tcl`` (``build/eco/gateway_engine.png``, part of ``make eco``).

@@ -9,10 +9,10 @@ synth = "build/fix/resynth/synth/gateway_engine.v"
 odb = "build/fix/gateway_engine.odb"
 gds = "build/fix/gateway_engine.gds"
 
-# The ECO swaps one register for the same scan flop without reset and reroutes its nets alone
 [frozen]
 start = "build/eco/gateway_engine.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO swaps one register for the same scan flop without reset and reroutes its nets alone"
 
 [[mode]]
 name = "func"

@@ -25,12 +25,29 @@ finished**: clock insertion at ss is 5.341 ns for clk_core and 5.870 ns for
 scan_clk against 3.5, after four attempts at the tree, so the clock report
 fails and the design is not signed off. tt, ff and every crossing pair pass.
 
+The frozen RTL has one known fault. An access that must fail (an unlisted
+address, or a `MEMORY_ACCESS` write with memory 3) can complete with
+`apb_pslverr` 0 when `rst_n` asserts within the two pclk edges after the core
+has acknowledged it, because `response_error` takes the core reset at once
+while the bridge can still sample it. The mend goes in as an ECO on the frozen
+design's layout (`eco/`). In a patched copy of the RTL, `response_error` has
+no reset, and `eco/response_error.tcl` swaps its register for the same scan
+flop without reset and reroutes that register's nets alone. `make signoff`
+builds the ECO after the timing ECO stage and signs it off with
+`signoff/gateway_engine_fix.toml`, whose `[frozen]` table holds ports, pins,
+outline and clock tree to the signed-off layout. The patched copy's bench
+(with a new `rst_n` sweep in the `resets` run, which fails on the frozen RTL)
+and coverage pass in CI. **The ECO's layout has not been built or signed off
+yet**, and its script has not yet run on a routed layout. Run 27's layout, shown here and measured below, does not
+have the mend.
+
 Release 1.0 (run 21, tagged `v1.0`) is unchanged; see Status and Release 1.0.
 
 ## Targets and results
 
 Figures from the run and commit named in each row; runs are recorded in
-`runs/`. "Run 27 sign-off" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+`runs/`. Every row is of the frozen design; the ECO of `response_error` has
+no layout figures yet. "Run 27 sign-off" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 in a clean clone whose build folder held run 26's stages up to the final
 layout (made there from an empty build folder at c251395, with the same
 files); it redid the ECO at 40c77ae and signed off with 6e7cf18's
@@ -88,6 +105,13 @@ check in about 15 minutes.
 Open. The sign-off has no miss left in run 27; the own clock report's miss
 stands in `signoff/pending` (row `clock_report`) with its latest figures, and
 here.
+
+- The ECO of `response_error` (see the top of this file) has run on no
+  routed ECO layout and has no sign-off. A run from the changed RTL instead
+  (run 28) placed with 7% more wire than the frozen netlist and stopped in
+  the repair at global route (-1.205 ns, then GRT-0232), which is why the
+  mend is an ECO. From an empty build folder, `make signoff` needs about 6
+  to 6.5 hours here with both sign-offs, longer than a session leaves for it.
 
 - Run 27 (see its record): `SIGNOFF PASS` with 6e7cf18's configuration
   (setup +0.019 ns at ss, hold +0.030 ns at ff, no slew, capacitance or
@@ -159,10 +183,11 @@ here.
   next change to placement.
 - Run 27's own checks ran by hand beside its sign-off, with their own output
   folders, and again in `make signoff` after it, with the same results.
-- The ECO's antenna pass leaves the incremental global route's congestion
-  report in the project folder under a name of one control character (seen
-  in runs 26 and 27), since that call names no report file. It is not
-  committed; the next change to the ECO script should name the report.
+- The ECO's antenna pass left the incremental global route's congestion
+  report in the project folder under a name of one control character (runs
+  26 and 27), since that call named no report file. Since c437f61 it writes
+  `congestion_antenna.rpt` in its round's folder; no ECO round has run with
+  that change yet.
 
 ## Release 1.0
 
@@ -202,6 +227,11 @@ bench, coverage and mutants meet their bars (sign-off at 78c4b33), and the
 reason (a report, a review finding or a failing test) in its commit message
 and in the run record.
 
+A change after the layout goes in as an ECO: `rtl/`, `tb/` and the flow's
+stages stay as they are, so that make rebuilds the frozen design's database,
+and the change is a patch in `eco/` that make applies to a copy (`build/fix/src`)
+with a script on that database. `eco/response_error.patch` is the only one.
+
 The outline was frozen at the first full pass (562,832 um2 of cells after the
 scan swap and 2,088,656 um2 of SRAMs, at 46% and an aspect of 2:1), and the
 flow now holds it through a fixed sizing area:
@@ -218,7 +248,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/gateway_engine.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement (`make ci-flow`), `signoff run --early` on the
+the same for `signoff/gateway_engine_fix.toml` on the patched copy without
+mutants, the flow through global placement (`make ci-flow`), `signoff run --early` on the
 placed database, and the floorplan check with its self-test. It prints one line
 per step and closes with `N passed, M failed`.
 
@@ -229,7 +260,8 @@ Other targets:
 | `make bench` | the twelve bench runs in Verilator, with their figures |
 | `make bench-depth4` | one handle at QUEUE_DEPTH 4 |
 | `make place` | synthesis, floorplan, power grid and placement, with timing reports |
-| `make signoff` | every stage to GDS and the ECO, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage to GDS, the timing ECO and the ECO of `response_error`, then the sign-off of both layouts side by side (`signoff/gateway_engine.toml` for the frozen design, `signoff/gateway_engine_fix.toml` for the ECO; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the latter) and the project's own checks on both |
+| `make fix` | the ECO of `response_error` on the timing ECO's layout, with its patched RTL copy, synthesis, parasitics, reports, GDS and picture (`make fix-checks` runs the own checks on it) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, each read back (`make views-selftest` damages each and expects its read-back to fail) |
 | `make cell-origins` | where the cells of a layout came from, by stage |
 | `make model` | the Murphi models of the lane (outside CI) |
@@ -255,6 +287,7 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `model/` | Murphi models of the lane's E2E rules and pipeline |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | one script per stage and the make rules |
+| `eco/` | the ECO of `response_error`: its patch to the frozen RTL and bench, its layout script and make rules |
 | `scripts/` | CI and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | the plan, the interface specification, the review table and integration notes |
