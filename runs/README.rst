@@ -296,6 +296,17 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 504; ba32f66: 281
      -
      - 766,204 at global route, before its repair
+   * - 29
+     - ba32f66 and 258deae (the frozen design), from an empty build folder;
+       the response_error ECO's script at feaad60 on its final layout
+     - final layout (md5 ef633844, as runs 22 to 27); timing ECO's setup
+       round started; ECO trial with frozen, equiv and rtl
+     -
+     -
+     -
+     - 281 (global route)
+     - final layout 0 markers, 175 antenna nets; ECO trial 0 markers
+     - 793,365 (final layout); 793,360 (ECO trial)
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -307,6 +318,6 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``,
 ``24-release-run-earlier-guides.rst``, ``25-eco-slew-round.rst``,
 ``26-run-from-empty-and-skew-trial.rst``, ``27-eco-skew-budget.rst``,
-``28-new-run-from-changed-rtl.rst``.
+``28-new-run-from-changed-rtl.rst``, ``29-frozen-layout-rebuilt-and-fix-trial.rst``.
 The layout picture, ``layout.png``, is run 27's ECO layout, drawn by
 ``flow/picture.tcl`` (``build/eco/gateway_engine.png``, part of ``make eco``).

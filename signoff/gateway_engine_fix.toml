@@ -92,3 +92,25 @@ reason = "held stable from before the request rises until the acknowledge is see
 scheme = "qualified"
 from = ["u_apb_regs.response_rdata[*]_reg", "u_apb_regs.response_error_reg"]
 reason = "set when an access executes, before its acknowledge rises, and held until the next access executes, through a core reset too, since neither has a reset; the bridge takes them on the synchronized acknowledge"
+
+# The ECO's own targets: one register changes master in place, and only its nets and those of a
+# register whose pin the router could not reach are rerouted (run 29's trial: 1 and 14)
+[[goal]]
+figure = "cells_resized"
+max = 1
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20

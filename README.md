@@ -38,8 +38,11 @@ builds the ECO after the timing ECO stage and signs it off with
 outline and clock tree to the signed-off layout. The patched copy's bench
 (with a new `rst_n` sweep in the `resets` run, which fails on the frozen RTL)
 and coverage pass in CI. **The ECO's layout has not been built or signed off
-yet**, and its script has not yet run on a routed layout. Run 27's layout, shown here and measured below, does not
-have the mend.
+yet.** Its script ran once, as a trial, on the frozen design's final layout
+rebuilt here (run 29, byte for byte runs 22 to 27's): 0 router markers,
+12,898 flops in the scan chains, and the sign-off's `frozen`, `equiv` and
+`rtl` checks passed on it (1 cell changed, 14 nets rerouted). Run 27's
+layout, shown here and measured below, does not have the mend.
 
 Release 1.0 (run 21, tagged `v1.0`) is unchanged; see Status and Release 1.0.
 
@@ -111,7 +114,9 @@ here.
   (run 28) placed with 7% more wire than the frozen netlist and stopped in
   the repair at global route (-1.205 ns, then GRT-0232), which is why the
   mend is an ECO. From an empty build folder, `make signoff` needs about 6
-  to 6.5 hours here with both sign-offs, longer than a session leaves for it.
+  to 6.5 hours here with both sign-offs, longer than a session leaves for it;
+  run 29 rebuilt the final layout (ef633844) and started the timing ECO,
+  which the ECO of `response_error` starts from.
 
 - Run 27 (see its record): `SIGNOFF PASS` with 6e7cf18's configuration
   (setup +0.019 ns at ss, hold +0.030 ns at ff, no slew, capacitance or
@@ -186,8 +191,8 @@ here.
 - The ECO's antenna pass left the incremental global route's congestion
   report in the project folder under a name of one control character (runs
   26 and 27), since that call named no report file. Since c437f61 it writes
-  `congestion_antenna.rpt` in its round's folder; no ECO round has run with
-  that change yet.
+  `congestion_antenna.rpt` in its round's folder; no ECO round had finished
+  with that change when this landed.
 
 ## Release 1.0
 
@@ -268,7 +273,7 @@ Other targets:
 
 Each flow stage saves its database under `build/` and is redone only when the
 content of its inputs changes. Runs use a fixed thread count (`THREADS`, 8 by
-default; run 09 used 11, runs 12 to 25 used 8, and the trials of runs 18,
+default; run 09 used 11, runs 12 to 27 and 29 used 8, run 28 used 12, and the trials of runs 18,
 19 and 22 2 to 6).
 
 ## Tools
