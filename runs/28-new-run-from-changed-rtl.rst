@@ -9,6 +9,16 @@ clone (``/work/run28``), from an empty build folder, at 17:49. Beside it, the
 same make target at 8 threads from another empty folder, and a clone of
 ba32f66 (the frozen RTL) run to the global route at 8 threads for comparison.
 
+The other qualified crossings were read for the same pattern (data that a
+reset changes while the other side may still sample it). ``response_rdata``
+and the bridge's request registers have no reset. The request registers load
+only while the bridge may start a request, which ``apb_presetn`` holds off,
+and after its release the bridge's busy synchronizer keeps them for at least
+two pclk edges (40 ns), past the last core edge that can still see the
+dropped request high (three core edges, 36 ns). A core reset puts the core in
+its settle state, which takes no request until the request has been seen
+low. So ``response_error`` was the only case; the crossing entries say so.
+
 What happened
 -------------
 
