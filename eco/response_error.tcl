@@ -78,8 +78,8 @@ if {$resume ne ""} {
     }
   }
   record "Nets rerouted: [join $touched {, }]"
-  global_route -end_incremental -allow_congestion -congestion_iterations 0 \
-    -congestion_report_file $fix_dir/congestion.rpt
+  # No congestion report file, for the reason given in flow/eco.tcl
+  global_route -end_incremental -allow_congestion -congestion_iterations 0
 }
 
 # On the final layout of runs 22 to 29 the route stopped on a register that the ECO did not

@@ -398,9 +398,7 @@ proc antenna_pass {violations} {
   set saved [old_guides $touched]
   unroute $touched
   record "Antenna pass: [dict size $touched] nets rerouted"
-  global target_dir
-  global_route -end_incremental -allow_congestion -congestion_iterations 0 \
-    -congestion_report_file $target_dir/congestion_antenna.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 0
   record "Antenna pass, detours: [direct_guides $touched $saved]"
 }
 
@@ -1433,8 +1431,11 @@ if {$resume ne ""} {
   # of height for pins within 60 um, 93 -> 262 fF), which cost 0.82 ns of setup and put 198
   # pins over the slew limit. Left on their direct routes, the nets take the tracks they had,
   # and the detailed router resolves the overflow locally.
-  global_route -end_incremental -allow_congestion -congestion_iterations 0 \
-    -congestion_report_file $target_dir/congestion.rpt
+  # No congestion report file either: OpenROAD keeps only a pointer to the name that
+  # -congestion_report_file gives, which no longer holds it when the report is written. The
+  # reports of every round went to files named by stray bytes in the working folder, and in run
+  # 30's hold round the antenna pass stopped with ODB-0269 on such a name.
+  global_route -end_incremental -allow_congestion -congestion_iterations 0
   record "ECO, detours: [direct_guides $touched $saved]"
   route_round route
 }
