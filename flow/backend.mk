@@ -163,8 +163,12 @@ $(foreach mode,$(MODES),$(foreach corner,slow fast,$(eval \
 $(FLOW_BUILD)/cts/timing_$(mode)_$(corner).rpt: $(CTS_DB) constraints/$(mode).sdc flow/report.tcl ; \
 	$$(call backend_run,$(FLOW_BUILD)/cts/report_$(mode)_$(corner).log,env STAGE=cts MODE=$(mode) CORNER=$(corner) REPORT_DB=$(CTS_DB) REPORT_FILE=$$@ $(OPENROAD) -no_init -exit flow/report.tcl))))
 
-# Hand-off views
+# Hand-off views, from the layout that carries the mend of response_error (the ECO in eco/eco.mk,
+# whose folder is named here since eco.mk is read after this file)
 # Each view is read back by the tool that will use it, and a read that fails stops the target
+VIEW_SOURCE := $(FLOW_BUILD)/fix
+VIEW_DB := $(VIEW_SOURCE)/gateway_engine.odb
+export VIEW_SOURCE
 STA ?= sta
 VIEW_SCRIPTS := flow/views.tcl $(BACKEND_COMMON)
 VIEW_CORNER_NAMES := $(foreach corner,$(CORNERS),$(call corner_name,$(corner)))
@@ -180,30 +184,30 @@ views: $(VIEW_FILES) $(VIEW_READS) $(VIEWS)/model_check.rpt
 	@cat $(VIEWS)/model_check.rpt
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS), $(words $(VIEW_READS)) read-backs passed"
 
-$(VIEWS)/gateway_engine.gds: $(FLOW_BUILD)/eco/gateway_engine.gds
+$(VIEWS)/gateway_engine.gds: $(VIEW_SOURCE)/gateway_engine.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/%.spef: $(FLOW_BUILD)/eco/%.spef
+$(VIEWS)/%.spef: $(VIEW_SOURCE)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/gateway_engine.lef: $(ECO_DB) $(VIEW_SCRIPTS)
+$(VIEWS)/gateway_engine.lef: $(VIEW_DB) $(VIEW_SCRIPTS)
 	$(call backend_run,$(VIEWS)/abstract.log,env VIEW_STEP=abstract $(OPENROAD) -no_init -exit flow/views.tcl)
 
 $(VIEWS)/gateway_engine.v $(VIEWS)/gateway_engine_power.v $(VIEWS)/checks/abstract.expected: $(VIEWS)/gateway_engine.lef ;
 
-$(VIEWS)/gateway_engine_%.sdc: $(ECO_DB) $(FLOW_BUILD)/eco/gateway_engine_tt_025C_1v80.spef constraints/%.sdc $(VIEW_SCRIPTS)
+$(VIEWS)/gateway_engine_%.sdc: $(VIEW_DB) $(VIEW_SOURCE)/gateway_engine_tt_025C_1v80.spef constraints/%.sdc $(VIEW_SCRIPTS)
 	$(call backend_run,$(VIEWS)/sdc_$*.log,env VIEW_STEP=sdc MODE=$* $(OPENROAD) -no_init -exit flow/views.tcl)
 
 # Timing model and the block side of its check, each corner in a session of its own
 $(foreach corner,$(CORNERS),$(eval \
-$(VIEWS)/gateway_engine_$(call corner_name,$(corner)).lib: $(ECO_DB) $(FLOW_BUILD)/eco/gateway_engine_$(call corner_name,$(corner)).spef \
+$(VIEWS)/gateway_engine_$(call corner_name,$(corner)).lib: $(VIEW_DB) $(VIEW_SOURCE)/gateway_engine_$(call corner_name,$(corner)).spef \
   $(SRAM_LIBS) constraints/func.sdc $(VIEW_SCRIPTS) ; \
 	$$(call backend_run,$(VIEWS)/model_$(corner).log,env VIEW_STEP=model CORNER=$(corner) $(OPENROAD) -no_init -exit flow/views.tcl)))
 
 $(foreach corner,$(CORNERS),$(eval \
-$(VIEWS)/checks/block_paths_$(corner).txt: $(ECO_DB) $(FLOW_BUILD)/eco/gateway_engine_$(call corner_name,$(corner)).spef \
+$(VIEWS)/checks/block_paths_$(corner).txt: $(VIEW_DB) $(VIEW_SOURCE)/gateway_engine_$(call corner_name,$(corner)).spef \
   $(SRAM_LIBS) $(VIEW_SCRIPTS) ; \
 	$$(call backend_run,$(VIEWS)/paths_$(corner).log,env VIEW_STEP=paths CORNER=$(corner) $(OPENROAD) -no_init -exit flow/views.tcl)))
 
@@ -276,10 +280,10 @@ VIEW_CLOCK_JOBS ?= 1
 
 # The clock report is also one of the own checks, which fails on a figure over its limit. The
 # hand-off copy is taken whatever the figures are, and only a missing report stops it.
-$(VIEWS)/crossing_skew.rpt: $(ECO_DB) $(foreach corner,$(CORNERS),$(FLOW_BUILD)/eco/gateway_engine_$(call corner_name,$(corner)).spef) \
+$(VIEWS)/crossing_skew.rpt: $(VIEW_DB) $(foreach corner,$(CORNERS),$(VIEW_SOURCE)/gateway_engine_$(call corner_name,$(corner)).spef) \
   scripts/clock_report.tcl
 	@mkdir -p $(@D) $(VIEWS)/clock
-	-$(MAKE) clock-report CLOCK_DB=$(ECO_DB) CLOCK_REPORTS=$(VIEWS)/clock CLOCK_JOBS=$(VIEW_CLOCK_JOBS)
+	-$(MAKE) clock-report CLOCK_DB=$(VIEW_DB) CLOCK_REPORTS=$(VIEWS)/clock CLOCK_JOBS=$(VIEW_CLOCK_JOBS)
 	test -s $(VIEWS)/clock/crossing_skew.rpt
 	cp $(VIEWS)/clock/crossing_skew.rpt $@
 

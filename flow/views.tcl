@@ -1,9 +1,9 @@
-# Hand-off views from the ECO database, by VIEW_STEP: abstract, sdc (MODE), model and paths (CORNER), read_lef
+# Hand-off views from the layout in VIEW_SOURCE (the response_error ECO's, build/fix), by VIEW_STEP: abstract, sdc (MODE), model and paths (CORNER), read_lef
 source [file join [file dirname [info script]] backend.tcl]
 set_thread_count $thread_count
 
 set step $::env(VIEW_STEP)
-set source_dir $build_dir/eco
+set source_dir $::env(VIEW_SOURCE)
 set views_dir $build_dir/views
 set checks_dir $views_dir/checks
 file mkdir $views_dir $checks_dir
