@@ -307,6 +307,17 @@ ff_n40C_1v95. Area is the placed standard-cell area without taps and fill.
      - 281 (global route)
      - final layout 0 markers, 175 antenna nets; ECO trial 0 markers
      - 793,365 (final layout); 793,360 (ECO trial)
+   * - 30
+     - 4a815ca (first start, stopped in the hold round); e28e301 and
+       9033915, in run 29's build folder
+     - timing ECO and the ECO of response_error; sign-off with the ECO's
+       configuration (SIGNOFF PASS, 30 passed) and of the frozen design's layout (SIGNOFF PASS)
+     - +0.019 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     -
+     - 0 markers, 0 antennas
+     - 796,390 (ECO of response_error)
 
 Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``03-mutants.rst``, ``04-first-placement.rst``, ``05-placed-timing.rst``, ``06-placement-at-freeze.rst``,
@@ -318,6 +329,8 @@ Records: ``01-queue-depth.rst``, ``02-burst-and-latency.rst``,
 ``22-release-run-antennas-in-the-eco.rst``, ``23-eco-reroute-trials.rst``,
 ``24-release-run-earlier-guides.rst``, ``25-eco-slew-round.rst``,
 ``26-run-from-empty-and-skew-trial.rst``, ``27-eco-skew-budget.rst``,
-``28-new-run-from-changed-rtl.rst``, ``29-frozen-layout-rebuilt-and-fix-trial.rst``.
-The layout picture, ``layout.png``, is run 27's ECO layout, drawn by
-``flow/picture.tcl`` (``build/eco/gateway_engine.png``, part of ``make eco``).
+``28-new-run-from-changed-rtl.rst``, ``29-frozen-layout-rebuilt-and-fix-trial.rst``,
+``30-eco-of-response-error.rst``.
+The layout picture, ``layout.png``, is run 30's layout (the ECO of
+``response_error``), drawn by ``flow/picture.tcl`` (``build/fix/gateway_engine.png``,
+part of ``make fix``).

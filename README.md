@@ -9,82 +9,72 @@ timeouts go to the safety island as 16-bit events. The block is built in
 sky130hd on an 83.3 MHz core clock, with eight SRAM macros, from SystemVerilog
 RTL through the project's own Yosys and OpenROAD scripts.
 
-![routed layout, run 27 (run 26's final layout, made from an empty build folder at c251395, through the ECO of 40c77ae)](runs/layout.png)
+![routed layout, run 30 (the ECO of response_error on the timing ECO's layout; run 29's final layout, made from an empty build folder at 258deae)](runs/layout.png)
 
-Run 27 is the current layout: run 26's final layout, which one `make
-signoff` made from an empty build folder at c251395, through the ECO of
-40c77ae, whose useful skew stays within the clock's earliest sink plus
-0.40 ns. Its sign-off, with 6e7cf18's configuration (drc now runs the kit's
-density rules too), printed `SIGNOFF PASS gateway_engine: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`: setup +0.019 ns at ss,
-hold +0.030 ns at ff, no slew, capacitance or antenna violation, and drc,
-lvs, routing, rtl, equiv, gatesim, IR and power among the passes. Scan shift
-and four-state pass, and the clock report's skew now passes (0.577 ns within
-clk_core at ss, against 0.666 ns in run 26). The block is still **not
-finished**: clock insertion at ss is 5.341 ns for clk_core and 5.870 ns for
-scan_clk against 3.5, after four attempts at the tree, so the clock report
-fails and the design is not signed off. tt, ff and every crossing pair pass.
+Run 30 is the current layout. It is the frozen RTL with `eco/response_error.patch`,
+laid out as an ECO: run 29's final layout, made from an empty build folder
+at 258deae, through the timing ECO (setup, hold and slew rounds) and then the
+ECO of `response_error`, both at 9033915. Its sign-off, with
+`signoff/gateway_engine_fix.toml`, printed `SIGNOFF PASS gateway_engine_fix: 30 passed; not applicable: rebuilt, levels, faults, record`: setup +0.019 ns at ss, hold +0.030 ns at ff, no slew, capacitance or antenna violation, ports, pins, outline and clock tree unchanged from the frozen design's layout (one cell resized, 7 nets rerouted), and drc, lvs, routing, rtl, equiv, gatesim, IR and power among the passes. The frozen design's layout, signed off beside it with `signoff/gateway_engine.toml`, printed `SIGNOFF PASS gateway_engine: 30 passed`.
+The block is still **not finished**: clock insertion at ss is 5.341 ns for
+clk_core and 5.870 ns for scan_clk against 3.5, after four attempts at the
+tree, so the project's clock report fails and the design is not signed off.
+tt, ff, skew and every crossing pair pass.
 
-The frozen RTL has one known fault. An access that must fail (an unlisted
-address, or a `MEMORY_ACCESS` write with memory 3) can complete with
-`apb_pslverr` 0 when `rst_n` asserts within the two pclk edges after the core
-has acknowledged it, because `response_error` takes the core reset at once
-while the bridge can still sample it. The mend goes in as an ECO on the frozen
-design's layout (`eco/`). In a patched copy of the RTL, `response_error` has
-no reset, and `eco/response_error.tcl` swaps its register for the same scan
-flop without reset and reroutes that register's nets alone. `make signoff`
-builds the ECO after the timing ECO stage and signs it off with
-`signoff/gateway_engine_fix.toml`, whose `[frozen]` table holds ports, pins,
-outline and clock tree to the signed-off layout. The patched copy's bench
-(with a new `rst_n` sweep in the `resets` run, which fails on the frozen RTL)
-and coverage pass in CI. **The ECO's layout has not been built or signed off
-yet.** Its script ran once, as a trial, on the frozen design's final layout
-rebuilt here (run 29, byte for byte runs 22 to 27's): 0 router markers,
-12,898 flops in the scan chains, and the sign-off's `frozen`, `equiv` and
-`rtl` checks passed on it (1 cell changed, 14 nets rerouted). Run 27's
-layout, shown here and measured below, does not have the mend.
+The RTL in `rtl/` is frozen (see RTL freeze) and has one known fault, which
+the layout mends. An access that must fail (an unlisted address, or a
+`MEMORY_ACCESS` write with memory 3) could complete with `apb_pslverr` 0 when
+`rst_n` asserts within the two pclk edges after the core has acknowledged it,
+since `response_error` took the core reset at once while the bridge could
+still sample it. In the patch, `response_error` has no reset; it changes only
+when an access executes. make applies the patch to a copy of the RTL and
+bench (`build/fix/src`), and `eco/response_error.tcl` swaps the register in
+the layout for the same scan flop without reset and reroutes that register's
+nets alone. The patched bench's `resets` run asserts `rst_n` at 160 points 1
+ns apart across both kinds of access; it fails on the frozen RTL. `make
+signoff` builds and signs off the frozen design's layout beside the mended
+one.
 
-Release 1.0 (run 21, tagged `v1.0`) is unchanged; see Status and Release 1.0.
+Release 1.0 (run 21, tagged `v1.0`) is unchanged; see Release 1.0.
 
 ## Targets and results
 
 Figures from the run and commit named in each row; runs are recorded in
-`runs/`. Every row is of the frozen design; the ECO of `response_error` has
-no layout figures yet. "Run 27 sign-off" is `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-in a clean clone whose build folder held run 26's stages up to the final
-layout (made there from an empty build folder at c251395, with the same
-files); it redid the ECO at 40c77ae and signed off with 6e7cf18's
-configuration. "Run 27 own checks" are the project's checks on that layout,
-run by hand beside the sign-off and again by `make signoff` after it, with the
-same results. "Run 21 sign-off" and "run 21 own checks" are the same on
-release 1.0's layout (run 16's final layout through the ECO of 37d37c6).
+`runs/`. Every row is of run 30's layout, the mended design. "Run 30
+sign-off" is `make -j6 signoff THREADS=8 SIGNOFF_FLAGS=--record` at 9033915
+in a clean clone whose build folder held run 29's stages up to the final
+layout (made there from an empty build folder at 258deae, with the same
+files): it ran the timing ECO and the ECO of `response_error`, and signed
+off with `signoff/gateway_engine_fix.toml`. "Run 30 own checks" are the
+project's checks on that layout, run by hand beside the sign-off with their
+own output folders. Release 1.0's figures stand in run 21's record.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| bench, every run passes | 17 of 17 items | passes | run 27 sign-off |
-| 4,096-PDU burst, from the edge taking the first ingress word to the edge sending the last Ethernet word (FRAME_TIMEOUT 64, FORWARD_THRESHOLD 16, eth_ready high) | at most 4,200 core cycles | 4,178 | run 27 sign-off (bench `workload`) |
+| bench, every run passes | 17 of 17 items | passes | run 30 sign-off |
+| 4,096-PDU burst, from the edge taking the first ingress word to the edge sending the last Ethernet word (FRAME_TIMEOUT 64, FORWARD_THRESHOLD 16, eth_ready high) | at most 4,200 core cycles | 4,178 | run 30 sign-off (bench `workload`) |
 | verdict latency, no contention | at most 16 core cycles | 15 | bench `latency`, 6c69de4 |
-| mutants caught | 85% of all, 70% of control | passes: 96.7% of all, 90% of control (survivors 18, 99, 108, see the review table) | run 27 sign-off |
-| coverage of lines and branches | 90% | passes: 99.6% and 99.6% | run 27 sign-off |
-| bench on synthesized and final netlists | passes | passes (24 of 24) | run 27 sign-off |
-| final netlist equal to synthesized | proved | passes | run 27 sign-off |
-| final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles, and only with `scan_en` and `test_mode` at 0 | run 27 sign-off |
-| crossings | every crossing listed with its structure | passes (8 of 8) | run 27 sign-off |
-| scan | 8 chains of nearly equal length | 12,898 flops in chains of 1,611 to 1,613, traced on the ECO layout; scan shift passes | run 27 own checks |
-| insertion delay, dividers included | at most 3.5 ns | **5.341 ns** at ss (clk_core), 5.025 (clk_half), 4.944 (clk_qtr), 5.125 (pclk), 5.870 (scan_clk, shift mode); tt and ff pass (tt: clk_core 2.980, scan_clk 3.254 ns); run 21: 5.370 (clk_core) | run 27 own checks (clock report, extracted parasitics) |
-| skew within each domain and at crossing pairs | at most 0.6 ns | passes: 0.577 ns within clk_core at ss (4.764 to 5.341 ns; run 26: 0.666), 0.367 at tt, 0.249 at ff; the other clocks within 0.074 ns; every crossing pair within -0.317 to +0.244 ns at every corner | run 27 own checks (clock report) |
-| clock slew at register pins, tt | 150 ps (sign-off) | passes, worst 146.0 ps (run 21: 186.44 ps on 8 pins) | run 27 sign-off |
-| routing | no open, short or rule break | passes (0 router markers) | run 27 sign-off |
-| DRC | no violation | passes, with the kit's density rules (the SRAMs as black boxes; the density deck bounds each metal from above over the whole die, with no windows) | run 27 sign-off |
-| LVS | every pin on its net | passes (the SRAMs as black boxes) | run 27 sign-off |
-| static IR drop per rail | at most 3% | passes: 0.051% worst, with ideal supplies on the met5 straps | run 27 sign-off |
-| power, workload at tt | | 127.9 mW, of it 67.5 mW in the SRAMs (an estimate) and 22.8 mW in the clock network | run 27 sign-off |
-| cells | about 37,000 (bar 74,000) | 47,750 synthesized; 72,229 in run 27's ECO layout (796,395 um2), taps, fill and decap aside | run 27 sign-off |
-| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 27 sign-off |
-| setup, clk_core, ss 1.60 V 100 C | 0 | passes: 0.019 ns worst at ss (the container parser's `header_at` loop); tt 2.466, ff 2.977 ns; run 21 (release 1.0): -0.062 ns on 11 endpoints | run 27 sign-off |
-| hold, functional and shift modes | 0 | passes at ss, tt and ff, worst 0.030 ns at ff | run 27 sign-off |
-| slew and capacitance | Liberty and SDC limits | passes at every corner in both modes (run 21: 26 slew pins at ss) | run 27 sign-off |
-| antennas | no violation | passes (run 21: 23 nets) | run 27 sign-off |
+| mutants caught | 85% of all, 70% of control | passes: 96.7% of all, 90% of control (survivors 18, 99, 109, see the review table) | run 30 sign-off |
+| coverage of lines and branches | 90% | passes: 99.6% and 99.6% (1,325 of 1,330 lines, 521 of 523 branches) | run 30 sign-off |
+| bench on synthesized and final netlists | passes | passes (24 of 24) | run 30 sign-off |
+| final netlist equal to synthesized | proved | passes | run 30 sign-off |
+| final netlist matches the RTL | proved | passes; 65 of 39,196 compare points rest on 20,000 random cycles, and only with `scan_en` and `test_mode` at 0 | run 30 sign-off |
+| crossings | every crossing listed with its structure | passes (8 of 8) | run 30 sign-off |
+| scan | 8 chains of nearly equal length | 12,898 flops in chains of 1,611 to 1,613, traced on run 30's layout; scan shift passes | run 30 own checks |
+| insertion delay, dividers included | at most 3.5 ns | **5.341 ns** at ss (clk_core), 5.025 (clk_half), 4.944 (clk_qtr), 5.132 (pclk), 5.870 (scan_clk, shift mode); tt and ff pass (tt: clk_core 2.980, scan_clk 3.254 ns); run 21: 5.370 (clk_core) | run 30 own checks (clock report, extracted parasitics) |
+| skew within each domain and at crossing pairs | at most 0.6 ns | passes: 0.577 ns within clk_core at ss (4.764 to 5.341 ns), 0.367 at tt, 0.249 at ff; the other clocks within 0.074 ns; every crossing pair within -0.317 to +0.244 ns at every corner | run 30 own checks (clock report) |
+| clock slew at register pins, tt | 150 ps (sign-off) | passes, worst 146.0 ps (run 21: 186.44 ps on 8 pins) | run 30 sign-off |
+| routing | no open, short or rule break | passes (0 router markers) | run 30 sign-off |
+| DRC | no violation | passes, with the kit's density rules (the SRAMs as black boxes; the density deck bounds each metal from above over the whole die, with no windows) | run 30 sign-off |
+| LVS | every pin on its net | passes (the SRAMs as black boxes) | run 30 sign-off |
+| static IR drop per rail | at most 3% | passes: 0.051% worst, with ideal supplies on the met5 straps | run 30 sign-off |
+| power, workload at tt | | 127.9 mW, of it 67.5 mW in the SRAMs (an estimate) and 22.8 mW in the clock network | run 30 sign-off |
+| cells | about 37,000 (bar 74,000) | 47,606 synthesized from the patched RTL (47,750 from the frozen RTL); 72,229 in run 30's layout (796,390 um2), taps, fill and decap aside | run 30 sign-off |
+| core outline, frozen | 3,400.32 x 1,700.00 um, die 5.880 to 5.890 mm2 | 3,400.32 x 1,700.00 um, die 5.889 mm2 | run 30 sign-off |
+| setup, clk_core, ss 1.60 V 100 C | 0 | passes: 0.019 ns worst at ss (the container parser's `header_at` loop); tt 2.466, ff 2.977 ns; run 21 (release 1.0): -0.062 ns on 11 endpoints | run 30 sign-off |
+| hold, functional and shift modes | 0 | passes at ss, tt and ff, worst 0.030 ns at ff (both modes) | run 30 sign-off |
+| slew and capacitance | Liberty and SDC limits | passes at every corner in both modes (run 21: 26 slew pins at ss) | run 30 sign-off |
+| antennas | no violation | passes (run 21: 23 nets) | run 30 sign-off |
 | signals on met1 to met4, power on met4 and met5 | | set in the flow, held by the floorplan check | CI |
 
 ## Status
@@ -105,30 +95,17 @@ views with their read-backs (`make views`). CI runs the function checks with
 coverage, the flow to global placement, the early sign-off and the floorplan
 check in about 15 minutes.
 
-Open. The sign-off has no miss left in run 27; the own clock report's miss
-stands in `signoff/pending` (row `clock_report`) with its latest figures, and
-here.
+Open. Both sign-offs of run 30 pass with no miss. The own clock report's miss stands in
+`signoff/pending` (row `clock_report`) with its latest figures, and here.
 
-- The ECO of `response_error` (see the top of this file) has run on no
-  routed ECO layout and has no sign-off. A run from the changed RTL instead
-  (run 28) placed with 7% more wire than the frozen netlist and stopped in
-  the repair at global route (-1.205 ns, then GRT-0232), which is why the
-  mend is an ECO. From an empty build folder, `make signoff` needs about 6
-  to 6.5 hours here with both sign-offs, longer than a session leaves for it;
-  run 29 rebuilt the final layout (ef633844) and started the timing ECO,
-  which the ECO of `response_error` starts from.
-
-- Run 27 (see its record): `SIGNOFF PASS` with 6e7cf18's configuration
-  (setup +0.019 ns at ss, hold +0.030 ns at ff, no slew, capacitance or
-  antenna pin, drc with the density rules); scan shift and four-state pass,
-  and the clock report fails on insertion at ss alone. Its layout is not one
-  `make signoff` from an empty build folder: the stages up to the final
-  layout are run 26's, made from an empty folder at c251395 with the same
-  files, and make redid the ECO (at 40c77ae) and the sign-off in a copy of
-  that build folder. A whole run takes about 6 to 6.5 hours here, longer than a
-  session leaves for it.
+- Run 30 (see its record): `SIGNOFF PASS` for the mended layout with `signoff/gateway_engine_fix.toml` and for the frozen design's layout with `signoff/gateway_engine.toml` (setup +0.019 ns at ss, hold +0.030 ns at ff, drc with the density rules); scan shift and four-state pass on both, and the clock report fails on insertion at ss alone. Its layout is not one `make
+  signoff` from an empty build folder: the stages up to the final layout
+  are run 29's, made from an empty build folder at 258deae with the same
+  files, and make ran the timing ECO, the ECO of `response_error` and both
+  sign-offs in that build folder at 9033915. A whole run takes about 6.5
+  to 7 hours here, longer than a session leaves for it.
 - Clock insertion misses 3.5 ns at ss: 5.341 ns for clk_core and 5.870 ns
-  for scan_clk in run 27's clock report (run 21: 5.370 and 5.890; run 09:
+  for scan_clk in run 30's clock report (run 21: 5.370 and 5.890; run 09:
   7.78); tt and ff pass. The port buffer, the clock mux and the root take
   1.48 ns at ss, against the plan's 0.6, and a gated register sits nine
   stages further down (two register-tree levels, a leaf, balancing buffers,
@@ -144,12 +121,13 @@ here.
   plus 0.40 ns; in run 26 a looser bound let lane 0's CRC step branch become
   the latest sink, and the skew was 0.666 ns. On run 26's final layout the
   new bound delays no branch, and sizing meets setup without it.
-- The ECO takes about 2 hours 15 minutes on this machine (run 27: setup
-  round 86 minutes, hold round 35, slew round 14), the sign-off about 67
-  minutes at 8 jobs (drc ends last), and a run from an empty build folder
-  about 2 hours 31 minutes to the final layout (run 24; run 26, with a trial
-  beside it, took about 3 hours 13 minutes). With the own checks that is
-  about 6 to 6.5 hours in all. The same stages took about 2 hours 10 minutes
+- The timing ECO takes about 2 hours 10 minutes on this machine (run 30:
+  setup round 85 minutes, hold round 32, slew round 12), the ECO of
+  `response_error` with its views about 10 minutes, the two sign-offs side
+  by side about 63 minutes at 8 jobs each (drc ends last), and a run from
+  an empty build folder about 2 hours 31 minutes to the final layout (run
+  24; runs 26 and 29, with other work beside them, about 3 hours). With the
+  own checks that is about 6.5 to 7 hours in all. The same stages took about 2 hours 10 minutes
   to the final layout and 45 minutes of sign-off on the earlier machine (run
   22).
 - Earlier runs: run 22 (453d1f8) lost 0.8 ns of setup and put 190 pins over
@@ -163,10 +141,11 @@ here.
 - drc runs the kit's density deck since run 27, which bounds each metal's
   density from above over the whole die, with no minimum and no windows.
 - The design is larger than planned: 47,750 synthesized cells against about
-  37,000, 72,229 in run 27's layout (taps, fill and decap aside). Timing-driven
+  37,000, 72,229 in run 30's layout (taps, fill and decap aside). Timing-driven
   global placement keeps 8,998 buffers, the largest share of the growth
   after the antenna diodes (9,581); see run 25's cell table.
-- Three mutants survive (18, 99 and 108). The review table gives the reason
+- Three mutants survive (18, 99 and 109 in the patched RTL's numbering, 108
+  in the frozen RTL's). The review table gives the reason
   for each; none has a test that kills it.
 - From a random start, simulation does not apply the asynchronous resets of
   registers behind clock gates, and the bench's `apb` and `latency` runs fail
@@ -186,13 +165,14 @@ here.
   placement step of `flow/place.tcl`; merging them changes a placement input
   and redoes every stage of an existing build folder, so it waits for the
   next change to placement.
-- Run 27's own checks ran by hand beside its sign-off, with their own output
-  folders, and again in `make signoff` after it, with the same results.
-- The ECO's antenna pass left the incremental global route's congestion
-  report in the project folder under a name of one control character (runs
-  26 and 27), since that call named no report file. Since c437f61 it writes
-  `congestion_antenna.rpt` in its round's folder; no ECO round had finished
-  with that change when this landed.
+- Run 30's own checks ran by hand beside its sign-off, with their own output
+  folders. `make signoff` runs them again after both sign-offs; that second pass had not ended when this landed, and its results are not quoted here.
+- OpenROAD keeps the name that `global_route -congestion_report_file`
+  gives only as a pointer to a string that is gone by the time the report
+  is written. The ECO rounds therefore name no report file since e28e301 (run
+  30's first start stopped on such a name). The placement and route stages
+  still name theirs; their reports have come out under their own names so
+  far, but the same fault can strike there.
 
 ## Release 1.0
 
@@ -220,7 +200,7 @@ layout, not the release's. Runs 15 and 17, the earlier release runs from
 clean clones, ended with their sessions before their sign-off. So release
 1.0 rests on run 16's stages and run 21's ECO, not on a single run from an
 empty build folder.
-`runs/signoff.csv` holds run 27's sign-off figures (renewed by its
+`runs/signoff.csv` holds run 30's sign-off figures (renewed by its
 `--record`); run 21's stand in its record.
 
 ## RTL freeze and outline
@@ -235,7 +215,8 @@ and in the run record.
 A change after the layout goes in as an ECO: `rtl/`, `tb/` and the flow's
 stages stay as they are, so that make rebuilds the frozen design's database,
 and the change is a patch in `eco/` that make applies to a copy (`build/fix/src`)
-with a script on that database. `eco/response_error.patch` is the only one.
+with a script on that database. `eco/response_error.patch` is the only one,
+and run 30's layout carries it.
 
 The outline was frozen at the first full pass (562,832 um2 of cells after the
 scan swap and 2,088,656 um2 of SRAMs, at 46% and an aspect of 2:1), and the
@@ -267,13 +248,13 @@ Other targets:
 | `make place` | synthesis, floorplan, power grid and placement, with timing reports |
 | `make signoff` | every stage to GDS, the timing ECO and the ECO of `response_error`, then the sign-off of both layouts side by side (`signoff/gateway_engine.toml` for the frozen design, `signoff/gateway_engine_fix.toml` for the ECO; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the latter) and the project's own checks on both |
 | `make fix` | the ECO of `response_error` on the timing ECO's layout, with its patched RTL copy, synthesis, parasitics, reports, GDS and picture (`make fix-checks` runs the own checks on it) |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, each read back (`make views-selftest` damages each and expects its read-back to fail) |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off, from the layout of the ECO of `response_error` (`build/fix`), each read back (`make views-selftest` damages each and expects its read-back to fail) |
 | `make cell-origins` | where the cells of a layout came from, by stage |
 | `make model` | the Murphi models of the lane (outside CI) |
 
 Each flow stage saves its database under `build/` and is redone only when the
 content of its inputs changes. Runs use a fixed thread count (`THREADS`, 8 by
-default; run 09 used 11, runs 12 to 27 and 29 used 8, run 28 used 12, and the trials of runs 18,
+default; run 09 used 11, runs 12 to 27, 29 and 30 used 8, run 28 used 12, and the trials of runs 18,
 19 and 22 2 to 6).
 
 ## Tools
